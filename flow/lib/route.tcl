@@ -19,11 +19,8 @@ if {$step eq "global"} {
   set_routing_layers -signal [lindex $routing_layers 1]-[lindex $routing_layers end] -clock Metal4-[lindex $routing_layers end]
 
   # CAPACITY
-  # Crowding Metal2 slows detailed routing most, so the lower layers keep the
-  # largest share of their tracks free.
-  set_global_routing_layer_adjustment Metal2 0.65
-  set_global_routing_layer_adjustment Metal3 0.5
-  set_global_routing_layer_adjustment Metal4-Metal5 0.15
+  # The block's setup gives each layer's share held back (route_adjustment).
+  dict for {layer adjustment} $route_adjustment { set_global_routing_layer_adjustment $layer $adjustment }
 
   # GLOBAL ROUTE
   # Detailed routing starts only from a global route without overflow.

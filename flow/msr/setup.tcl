@@ -42,6 +42,9 @@ set core_margin 20.0 ;# die edge to core, um
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 set routing_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+# Share of each layer's tracks that global routing holds back. Crowding Metal2
+# slows detailed routing most, so the lower layers keep the largest share free.
+set route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
 set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -50,8 +53,9 @@ set bank_columns 2
 set bank_rows 4
 set macro_halo 10.0
 set bank_channel 90.0 ;# least channel height, um
+set mouth_usage 0.6 ;# share of a channel mouth's free tracks that its nets may take
 set bank_gap 30.0 ;# between back-to-back bank rows, um
-set spine_width 100.0 ;# least spine width, um
+set spine_width 600.0 ;# least spine width, um
 set mouth_width 40.0
 set colsum_gap 80.0 ;# column-sum SRAM from the west core edge, um
 
