@@ -324,31 +324,47 @@ Snapped to rows and sites at 1.6:1 this gives:
 | Core (20 um margin)  | 2,571.84 x 1,587.60 um,       |
 |                      | 4,083,053 um2                 |
 +----------------------+-------------------------------+
-| Bank columns         | x = 922.56 and 1,807.20 um    |
+| Bank columns         | x = 20.16 and 1,807.20 um,    |
+|                      | flush with the core edges     |
 +----------------------+-------------------------------+
-| Channels             | 90.72 um between facing banks |
+| Bank rows (bottom y) | 1,417.50, 1,111.32, 888.30,   |
+|                      | 582.12 um                     |
 +----------------------+-------------------------------+
-| Engine spine         | 100 um                        |
+| Channels             | 113.40 um between facing banks|
 +----------------------+-------------------------------+
-| South band           | 604.8 um                      |
+| Spine                | 1,002.6 um                    |
++----------------------+-------------------------------+
+| Column sums          | x = 100.32, y = 430.92 um     |
++----------------------+-------------------------------+
+| South band           | 562.1 um below the banks      |
 +----------------------+-------------------------------+
 
 The placed run place-p2 measured 51.5% of the core. The outline joins the limits at RTL freeze.
 
-- The banks form two columns of four in the north-east. Each pair of bank rows faces one horizontal
-  channel, which holds the read registers, the write-data registers and the hold buffers of its four
-  banks.
-- The surround engine lies in the vertical spine between the two columns, joined to both channels. The
-  upsampler lies south of the bank block.
+- The banks form two columns of four in the north, even banks west, each column flush with its
+  core edge. Each pair of bank rows faces one horizontal channel, which holds the read registers, the
+  address registers and the hold buffers of its four banks.
+- The spine between the columns splits each channel into two halves, and each half opens into the
+  spine at its inner end. The spine holds the surround engine and the bank ports and carries the
+  channels' wires south to the upsampler.
 - The pixel path runs west to east along the south band, from the video-in pins on the lower west edge
   to the video-out pins on the lower east edge.
-- The column-sum SRAM sits with the decimator in the west. The APB registers and crossings sit at the
-  south edge near their pins.
+- The column-sum SRAM sits below the west column with its pins down, over the decimator. The APB
+  registers and crossings sit at the south edge near their pins.
 
-Each channel holds 256 read registers, 256 write and address registers and about 550 hold buffers for
-the SRAM inputs, which need about 1.05 ns of hold at the slow corner. At about 50 um2 a cell that is
+Each channel holds 256 read registers, the address registers and about 550 hold buffers for the
+SRAM inputs, which need about 1.05 ns of hold at the slow corner. At about 50 um2 a cell that is
 about 53,000 um2, so a channel of 784 um x 2 needs 80 to 100 um between facing macros at 40% local
 density.
+
+The mouth sets the height instead. Nothing crosses a bank column, since the SRAMs block Metal1 to
+Metal4, so every wire of a half channel leaves through its mouth on Metal3 and Metal5. A half channel
+passes 216 nets: the 128 read data bits of its two banks, the 64 shared write data bits and the
+distinct address, enable and mask nets. Global routing keeps half of Metal3's tracks and 85% of
+Metal5's, 3.21 tracks per um together, and the floorplan lets the mouth's nets take 60% of them,
+so the channel is 216 / (3.21 x 0.6) = 112 um, 113.40 um on the row grid. The first floorplan had
+both columns side by side with 90.72 um channels closed at the spine side, and global routing did not
+converge (run grt-1).
 
 The power grid has Metal1 rails under the rows, vertical TopMetal1 straps (2.2 um at a 75.6 um pitch)
 that form the block's supply pins, and horizontal Metal5 straps (2 um at a 20 um pitch) over the SRAMs

@@ -1,6 +1,6 @@
 BACKEND_COMMON := $(COMMON) $(FLOW_LIB)/report.tcl
 
-.PHONY: cts global-route route finish handoff
+.PHONY: cts global-route route route-repair finish handoff
 
 cts: place
 	$(call stage,4_cts.odb,$(BUILD)/3_place.odb $(BACKEND_COMMON) $(FLOW_LIB)/cts.tcl $(FLOW_BLOCK)/clock.tcl,$(OPENROAD) $(FLOW_LIB)/cts.tcl)
@@ -11,8 +11,11 @@ global-route: cts
 route: global-route
 	$(call stage,5_route.odb,$(BUILD)/5_1_grt.odb $(BACKEND_COMMON) $(FLOW_LIB)/route.tcl,ROUTE_STEP=detailed $(OPENROAD) $(FLOW_LIB)/route.tcl)
 
-finish: route
-	$(call stage,6_final.odb,$(BUILD)/5_route.odb $(BACKEND_COMMON) $(FLOW_LIB)/finish.tcl,$(OPENROAD) $(FLOW_LIB)/finish.tcl)
+route-repair: route
+	$(call stage,5_2_repair.odb,$(BUILD)/5_route.odb $(BACKEND_COMMON) $(FLOW_LIB)/route_repair.tcl,$(OPENROAD) $(FLOW_LIB)/route_repair.tcl)
+
+finish: route-repair
+	$(call stage,6_final.odb,$(BUILD)/5_2_repair.odb $(BACKEND_COMMON) $(FLOW_LIB)/finish.tcl,$(OPENROAD) $(FLOW_LIB)/finish.tcl)
 
 # HAND-OFF VIEWS
 # One session for each corner, so each timing view sees its own corner alone.

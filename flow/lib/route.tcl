@@ -85,10 +85,10 @@ if {$step eq "global"} {
 
   # DETAILED ROUTE
   # Signals stay on Metal1 to Metal5 and TopMetal2 stays free for the top level.
+  set_routing_layers -signal [lindex $routing_layers 1]-[lindex $routing_layers end] -clock Metal4-[lindex $routing_layers end]
   set_thread_count 8
   utl::teeStringBegin
-  detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer [lindex $routing_layers 1] \
-    -top_routing_layer [lindex $routing_layers end] -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
   set route_log [utl::teeStringEnd]
   set_thread_count $threads
 
