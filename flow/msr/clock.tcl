@@ -31,16 +31,20 @@ proc register_clock_pins {clock} {
   return $pins
 }
 
-proc mean_register_arrival {clock} {
+proc mean_arrival {pins} {
   set sum 0.0
   set count 0
-  foreach pin [register_clock_pins $clock] {
+  foreach pin $pins {
     set time [clock_pin_arrival $pin max]
     if {$time eq ""} continue
     set sum [expr {$sum + $time}]
     incr count
   }
   return [expr {$sum / $count}]
+}
+
+proc mean_register_arrival {clock} {
+  return [mean_arrival [register_clock_pins $clock]]
 }
 
 # FLOORPLAN OBJECTS
@@ -132,7 +136,28 @@ foreach iterm $sinks {
 }
 puts "clock: [llength $trunk_insts] $trunk_buffer trunk buffers, [format %.0f [expr {$length / double($dbu) / $segments}]] um apart, [llength [$input_net getITerms]] iterms on the tap net"
 
-# The trunk is legalized alone and then held, so later legalization keeps it.
+# CLOCK GATES
+# The tree builder roots each gated branch at the centre of its registers. A
+# gate left beside its enable logic drove that root over up to 700 um with its
+# weak output, 0.6 ns for the engine's gate, so each gate is moved to that centre.
+set clock_gate_master sg13g2_slgcp_1
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_master} continue
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs] - [[$inst getMaster] getWidth]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  $inst setLocation $x $y
+}
+
+# The trunk and the gates are legalized alone, and the trunk is then held so
+# later legalization keeps it.
 detailed_placement
 foreach inst $trunk_insts { $inst setPlacementStatus FIRM }
 
@@ -166,165 +191,12 @@ foreach net $trunk_nets { set_dont_touch [get_nets [$net getName]] }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# SRAM OFFSET
-# No tree net near an SRAM arrives 0.25 to 0.30 ns ahead of the mean register
-# arrival, as the levels lie 0.1 to 0.5 ns apart. Each SRAM clock pin therefore
-# gets a short chain of buffers at the pin, fed from the nearest ungated tree
-# net that arrives early enough, and the chain is lengthened, shortened or its
-# last buffer resized until the pin lies in the window.
-set sram_lead 0.275
-set sram_window {0.25 0.30}
-set stage_delay 0.10 ;# ns of one chain buffer at the slow corner
-set chain_masters {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
-
-proc ungated {inst} {
-  global trunk_insts
-  for {set depth 0} {$depth < 64} {incr depth} {
-    if {[lsearch -exact $trunk_insts $inst] >= 0} { return 1 }
-    if {![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} { return 0 }
-    set driver [[[$inst findITerm A] getNet] getFirstOutput]
-    if {$driver eq "NULL"} { return 0 }
-    set inst [$driver getInst]
-  }
-  return 0
-}
-
-set mean [mean_register_arrival clk]
-set driver_arrival {}
-foreach inst [$block getInsts] {
-  if {[$inst getSourceType] ne "TIMING" || ![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} continue
-  if {![ungated $inst]} continue
-  set time [clock_pin_arrival [get_pins [$inst getName]/X] max]
-  if {$time ne ""} { dict set driver_arrival $inst $time }
-}
-puts [format "clock: mean register arrival %.3f ns, %d ungated tree buffers" $mean [dict size $driver_arrival]]
-
-# The nearest tree driver that leaves room for one chain buffer, where 100 um
-# of distance weighs as much as 0.1 ns of extra chain.
-proc sram_source {iterm} {
-  global driver_arrival mean sram_lead stage_delay dbu
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best ""
-  dict for {buffer time} $driver_arrival {
-    set lead [expr {$mean - $time}]
-    if {$lead < $sram_lead + $stage_delay} continue
-    lassign [[$buffer findITerm X] getAvgXY] found x y
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    set score [expr {$distance / 1000.0 + $lead - $sram_lead}]
-    if {$best eq "" || $score < [lindex $best 0]} { set best [list $score $buffer $lead $distance] }
-  }
-  if {$best eq ""} { flow_fail "no ungated tree net for [[$iterm getInst] getName]" }
-  return [lrange $best 1 end]
-}
-
-# A chain of count buffers from the source net to the pin. The first one is a
-# strong buffer beside the source, so the long wire to the pin doesn't load
-# the tree, and the rest sit just outside the halo at the pin. The last one
-# takes the given master.
-proc build_chain {index iterm source count last} {
-  global block macro_halo dbu
-  foreach inst [$block getInsts] {
-    if {[string match "sram_clock_${index}_*" [$inst getName]]} { odb::dbInst_destroy $inst }
-  }
-  foreach net [$block getNets] {
-    if {[string match "sram_clock_net_${index}_*" [$net getName]]} { odb::dbNet_destroy $net }
-  }
-  if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
-  set macro [$iterm getInst]
-  set box [$macro getBBox]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set row [[[lindex [$block getRows] 0] getSite] getHeight]
-  set halo [expr {round($macro_halo * $dbu)}]
-  set y [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y ? [$box yMin] - $halo - $row : [$box yMax] + $halo}]
-  set net [[$source findITerm X] getNet]
-  lassign [[$source findITerm X] getAvgXY] found source_x source_y
-  for {set stage 0} {$stage < $count} {incr stage} {
-    set master [expr {$stage == $count - 1 ? $last : ($stage == 0 ? "sg13g2_buf_16" : "sg13g2_buf_4")}]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "sram_clock_${index}_$stage"]
-    set output [odb::dbNet_create $block "sram_clock_net_${index}_$stage"]
-    $output setSigType CLOCK
-    [$inst findITerm A] connect $net
-    [$inst findITerm X] connect $output
-    if {$stage == 0 && $count > 1} {
-      $inst setLocation $source_x $source_y
-    } else {
-      $inst setLocation [expr {$pin_x + $stage * 4 * [[$inst getMaster] getWidth]}] $y
-    }
-    $inst setPlacementStatus PLACED
-    set net $output
-  }
-  $iterm connect $net
-}
-
-proc sram_lead_of {iterm} {
-  global mean
-  return [expr {$mean - [clock_pin_arrival [get_pins [[$iterm getInst] getName]/A_CLK] max]}]
-}
-
-set chains {}
-set index 0
-foreach iterm $sram_pins {
-  lassign [sram_source $iterm] source lead distance
-  set count [expr {max(1, round(($lead - $sram_lead) / $stage_delay))}]
-  dict set chains $index [list $iterm $source $count sg13g2_buf_4]
-  build_chain $index $iterm $source $count sg13g2_buf_4
-  incr index
-}
-
-# TUNING
-# Steps of whole buffers and of sizes can jump across the window, so the chain
-# nearest the target that any pass measured is the one that is kept.
-set best {}
-for {set pass 0} {$pass < 8} {incr pass} {
-  estimate_parasitics -placement
-  set mean [mean_register_arrival clk]
-  set misses 0
-  dict for {index chain} $chains {
-    lassign $chain iterm source count last
-    set lead [sram_lead_of $iterm]
-    set error [expr {$lead - $sram_lead}]
-    if {![dict exists $best $index] || abs($error) < abs([lindex [dict get $best $index] 0])} {
-      dict set best $index [list $error $count $last]
-    }
-    if {$lead >= [lindex $sram_window 0] && $lead <= [lindex $sram_window 1]} continue
-    incr misses
-    # Whole buffers for large errors, the last buffer's size for small ones,
-    # and one buffer more or less once the sizes run out.
-    set step [expr {int($error / $stage_delay)}]
-    set position [lsearch -exact $chain_masters $last]
-    if {$step != 0 && $count + $step >= 1} {
-      set count [expr {$count + $step}]
-    } elseif {$error > 0 && $position < [llength $chain_masters] - 1} {
-      set last [lindex $chain_masters [expr {$position + 1}]]
-    } elseif {$error < 0 && $position > 0} {
-      set last [lindex $chain_masters [expr {$position - 1}]]
-    } elseif {$error > 0} {
-      incr count
-      set last [lindex $chain_masters 0]
-    } elseif {$count > 1} {
-      incr count -1
-      set last [lindex $chain_masters end]
-    }
-    dict set chains $index [list $iterm $source $count $last]
-    build_chain $index $iterm $source $count $last
-  }
-  puts "clock: SRAM tuning pass $pass, $misses pins outside the window"
-  if {!$misses} break
-}
-dict for {index chain} $chains {
-  lassign $chain iterm source count last
-  lassign [dict get $best $index] error best_count best_last
-  if {$best_count != $count || $best_last ne $last} {
-    dict set chains $index [list $iterm $source $best_count $best_last]
-    build_chain $index $iterm $source $best_count $best_last
-  }
-}
-
 # CLOCK FANOUT
 # Liberty's fanout limit of 8 holds on clock nets too, and the tree builder
 # leaves up to 16 loads on the root buffer of some gated branches. The loads
 # beyond the first eight, taken in order along the row, move to copies of the
-# driving buffer fed from the same net and placed among their loads.
+# driving buffer fed from the same net and placed among their loads. This runs
+# ahead of the balancing, which must see the copies.
 set max_fanout 8
 set copies 0
 foreach inst [$block getInsts] {
@@ -364,10 +236,307 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock: $copies buffer copies keep every tree buffer at $max_fanout loads or fewer"
+
+# DELAY CHAINS
+# Delay of each chain cell at the slow corner with the late derate, as measured
+# in the tree, where it drives another chain cell, a clock gate or an SRAM
+# clock pin. sg13g2_buf_1 is left out, since it is slower than sg13g2_buf_2 on
+# all but the lightest loads.
+set delay_cells {sg13g2_dlygate4sd1_1 0.21 sg13g2_buf_4 0.125 sg13g2_buf_2 0.105}
+
+# Up to five cells of the table whose delays add up nearest to the given delay,
+# the slowest first, so a buffer drives the clock pin. Of two sums equally
+# near, the one with fewer cells wins.
+proc delay_masters {delay} {
+  global delay_cells
+  lassign [dict values $delay_cells] slow large small
+  set best_error [expr {abs($delay)}]
+  set best {0 0 0}
+  for {set a 0} {$a <= 5} {incr a} {
+    for {set b 0} {$a + $b <= 5} {incr b} {
+      for {set c 0} {$a + $b + $c <= 5} {incr c} {
+        set error [expr {abs($a * $slow + $b * $large + $c * $small - $delay) + 0.001 * ($a + $b + $c)}]
+        if {$error < $best_error} {
+          set best_error $error
+          set best [list $a $b $c]
+        }
+      }
+    }
+  }
+  set masters {}
+  foreach master [dict keys $delay_cells] count $best {
+    lappend masters {*}[lrepeat $count $master]
+  }
+  return $masters
+}
+
+proc pin_of {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc load_count {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  return $loads
+}
+
+# Builds the chain of the given name from the source net to a clock pin, in
+# place of any earlier one. Its cells stand in a row from (x, y) until legalized.
+proc build_delay_chain {name source iterm masters x y} {
+  global block
+  for {set stage 0} {[set inst [$block findInst ${name}_$stage]] ne "NULL"} {incr stage} {
+    odb::dbInst_destroy $inst
+  }
+  for {set stage 0} {[set net [$block findNet ${name}_net_$stage]] ne "NULL"} {incr stage} {
+    odb::dbNet_destroy $net
+  }
+  if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+  set net $source
+  set stage 0
+  foreach master $masters {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_$stage]
+    set output [odb::dbNet_create $block ${name}_net_$stage]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $output
+    $inst setLocation [expr {$x + $stage * [[$inst getMaster] getWidth]}] $y
+    $inst setPlacementStatus PLACED
+    set net $output
+    incr stage
+  }
+  $iterm connect $net
+}
+
+# The table's delay of a chain. A chain is resized by its table delay plus the
+# measured error, so a cell that is slower than the table says is not picked
+# again for the same error.
+proc table_delay {masters} {
+  global delay_cells
+  set sum 0.0
+  foreach master $masters {
+    set sum [expr {$sum + [dict get $delay_cells $master]}]
+  }
+  return $sum
+}
+
+# GATED BRANCHES
+# The tree builder balances each gated branch against the register tree in
+# steps of one sg13g2_buf_16, about 0.1 ns, and left the branches from 0.29 ns
+# early to 0.08 ns late of the ungated registers. Each branch is brought to the
+# mean of the ungated registers by a delay chain in front of its gate. A gate
+# that is late even without a chain is fed from the input of its driver.
+set branch_tolerance 0.06 ;# ns, about half of one chain buffer in front of a gate
+
+proc branch_sinks {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+      # The tree builder's dummy loads drive nothing.
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} { lappend pins {*}[branch_sinks $output] }
+    } else {
+      lappend pins [pin_of $iterm]
+    }
+  }
+  return $pins
+}
+
+set gates {}
+set gated {}
+set index 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_master} continue
+  set clock [$inst findITerm CLK]
+  if {[clock_pin_arrival [pin_of $clock] max] eq ""} continue
+  set pins [branch_sinks [[$inst findITerm GCLK] getNet]]
+  foreach pin $pins { dict set gated [get_full_name $pin] 1 }
+  dict set gates $inst [list clock_gate_delay_$index [$clock getNet] $pins {}]
+  incr index
+}
+set ungated {}
+foreach pin [register_clock_pins clk] {
+  if {![dict exists $gated [get_full_name $pin]]} { lappend ungated $pin }
+}
+
+# Every branch is measured before any is changed, so timing is brought up to
+# date once a pass.
+for {set pass 0} {$pass < 4} {incr pass} {
+  estimate_parasitics -placement
+  set target [mean_arrival $ungated]
+  set needed {}
+  dict for {inst branch} $gates {
+    lassign $branch name source pins masters
+    set error [expr {$target - [mean_arrival $pins]}]
+    if {abs($error) <= $branch_tolerance} continue
+    set delay [expr {[table_delay $masters] + $error}]
+    set driver [[$source getFirstOutput] getInst]
+    set skip [expr {$delay < 0 && ![llength $masters] && [string match "sg13g2_buf_*" [[$driver getMaster] getName]]
+      && [load_count [[$driver findITerm A] getNet]] < $max_fanout}]
+    if {$skip} {
+      set delay [expr {$delay + [clock_pin_arrival [get_pins [$driver getName]/X] max] - [clock_pin_arrival [get_pins [$driver getName]/A] max]}]
+    }
+    dict set needed $inst [list $delay $skip]
+  }
+
+  set changes 0
+  dict for {inst need} $needed {
+    lassign $need delay skip
+    lassign [dict get $gates $inst] name source pins masters
+    set clock [$inst findITerm CLK]
+    if {$skip} {
+      # Gates moved up earlier in this pass may have filled the driver's input net.
+      set driver [[$source getFirstOutput] getInst]
+      if {[load_count [[$driver findITerm A] getNet]] >= $max_fanout} continue
+      set output $source
+      set source [[$driver findITerm A] getNet]
+      $clock disconnect
+      $clock connect $source
+      if {![load_count $output]} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $output
+      }
+    }
+    set chain [delay_masters $delay]
+    if {$chain ne $masters || $skip} {
+      lassign [$inst getLocation] x y
+      build_delay_chain $name $source $clock $chain $x $y
+      incr changes
+    }
+    dict set gates $inst [list $name $source $pins $chain]
+  }
+  puts [format "clock: gated branch pass %d, %d of %d branches more than %.2f ns off the ungated mean %.3f ns" \
+    $pass [dict size $needed] [dict size $gates] $branch_tolerance $target]
+  if {!$changes} break
+}
+
+# SRAM OFFSET
+# No tree net near an SRAM arrives 0.25 to 0.30 ns ahead of the mean register
+# arrival. Each SRAM clock pin is fed from the nearest ungated tree net that
+# arrives early enough, through a strong buffer beside that net and a delay
+# chain at the pin, which is sized again from the measured lead until it
+# settles.
+set sram_lead 0.275
+set sram_tolerance 0.015 ;# ns, so legalization and routing keep within 0.25 to 0.30
+set source_delay 0.15 ;# ns of the strong buffer and its wire to the pin
+set least_chain 0.42 ;# ns, above which the table's sums lie 20 ps apart or closer
+
+proc ungated {inst} {
+  global trunk_insts
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[lsearch -exact $trunk_insts $inst] >= 0} { return 1 }
+    if {![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} { return 0 }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set inst [$driver getInst]
+  }
+  return 0
+}
+
+estimate_parasitics -placement
+set mean [mean_register_arrival clk]
+set driver_arrival {}
+foreach inst [$block getInsts] {
+  if {[$inst getSourceType] ne "TIMING" || ![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} continue
+  if {[[$inst findITerm X] getNet] eq "NULL" || ![ungated $inst]} continue
+  set time [clock_pin_arrival [get_pins [$inst getName]/X] max]
+  if {$time ne ""} { dict set driver_arrival $inst $time }
+}
+puts [format "clock: mean register arrival %.3f ns, %d ungated tree buffers" $mean [dict size $driver_arrival]]
+
+# The nearest tree driver with a free load that leaves room for the strong
+# buffer and a chain, where 100 um of distance weighs as much as 0.1 ns of
+# extra chain.
+proc sram_source {iterm} {
+  global driver_arrival mean sram_lead source_delay least_chain dbu max_fanout
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  dict for {buffer time} $driver_arrival {
+    set lead [expr {$mean - $time}]
+    if {$lead < $sram_lead + $source_delay + $least_chain} continue
+    if {[load_count [[$buffer findITerm X] getNet]] >= $max_fanout} continue
+    lassign [[$buffer findITerm X] getAvgXY] found x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set score [expr {$distance / 1000.0 + $lead - $sram_lead}]
+    if {$best eq "" || $score < [lindex $best 0]} { set best [list $score $buffer $lead] }
+  }
+  if {$best eq ""} { flow_fail "no ungated tree net for [[$iterm getInst] getName]" }
+  return [lrange $best 1 end]
+}
+
+# The strong buffer stands beside the source, so the long wire to the pin
+# doesn't load the tree, and the chain just outside the halo at the pin.
+set chains {}
+set index 0
+foreach iterm $sram_pins {
+  lassign [sram_source $iterm] source lead
+  set box [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set row [[[lindex [$block getRows] 0] getSite] getHeight]
+  set halo [um_to_dbu $macro_halo]
+  set y [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y ? [$box yMin] - $halo - $row : [$box yMax] + $halo}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] sram_clock_source_$index]
+  set net [odb::dbNet_create $block sram_clock_source_net_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$source findITerm X] getNet]
+  [$buffer findITerm X] connect $net
+  lassign [[$source findITerm X] getAvgXY] found source_x source_y
+  $buffer setLocation $source_x $source_y
+  $buffer setPlacementStatus PLACED
+  set chain [delay_masters [expr {$lead - $sram_lead - $source_delay}]]
+  build_delay_chain sram_clock_$index $net $iterm $chain $pin_x $y
+  dict set chains $index [list $iterm $source $net $chain $pin_x $y]
+  incr index
+}
+
+# The strong buffers load the tree, so the mean is measured once they stand.
+# The chain nearest the target that any pass measured is the one kept.
+estimate_parasitics -placement
+set mean [mean_register_arrival clk]
+set best {}
+for {set pass 0} {$pass < 6} {incr pass} {
+  estimate_parasitics -placement
+  set needed {}
+  dict for {index chain} $chains {
+    lassign $chain iterm source net masters x y
+    set lead [expr {$mean - [clock_pin_arrival [pin_of $iterm] max]}]
+    set error [expr {$lead - $sram_lead}]
+    if {![dict exists $best $index] || abs($error) < abs([lindex [dict get $best $index] 0])} {
+      dict set best $index [list $error $masters]
+    }
+    if {abs($error) <= $sram_tolerance} continue
+    dict set needed $index [expr {[table_delay $masters] + $error}]
+  }
+
+  set changes 0
+  dict for {index delay} $needed {
+    lassign [dict get $chains $index] iterm source net masters x y
+    set new [delay_masters $delay]
+    if {$new eq $masters} continue
+    build_delay_chain sram_clock_$index $net $iterm $new $x $y
+    dict set chains $index [list $iterm $source $net $new $x $y]
+    incr changes
+  }
+  puts "clock: SRAM tuning pass $pass, [dict size $needed] pins more than $sram_tolerance ns off the lead"
+  if {!$changes} break
+}
+dict for {index chain} $chains {
+  lassign $chain iterm source net masters x y
+  lassign [dict get $best $index] error best_masters
+  if {$best_masters ne $masters} {
+    build_delay_chain sram_clock_$index $net $iterm $best_masters $x $y
+    dict set chains $index [list $iterm $source $net $best_masters $x $y]
+  }
+}
+
 estimate_parasitics -placement
 set mean [mean_register_arrival clk]
 dict for {index chain} $chains {
-  lassign $chain iterm source count last
-  puts [format "clock: %s/A_CLK fed from %s through %d buffers (last %s), %.3f ns ahead of the mean %.3f ns" \
-    [[$iterm getInst] getName] [[[$source findITerm X] getNet] getName] $count $last [sram_lead_of $iterm] $mean]
+  lassign $chain iterm source net masters
+  puts [format "clock: %s/A_CLK fed from %s through sg13g2_buf_16 and {%s}, %.3f ns ahead of the mean %.3f ns" \
+    [[$iterm getInst] getName] [[[$source findITerm X] getNet] getName] $masters \
+    [expr {$mean - [clock_pin_arrival [pin_of $iterm] max]}] $mean]
 }
