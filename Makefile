@@ -84,7 +84,7 @@ clean-design:
 # sign-off run on the placed database, and the four-state reset simulation.
 SIGNOFF_CORES ?= 8
 
-.PHONY: test model-test function early fourstate fourstate-netlist scan-sim fullframe signoff
+.PHONY: test model-test function early fourstate fourstate-netlist scan-sim fullframe own-checks signoff
 
 test: model-test function ci-flow early fourstate
 
@@ -109,7 +109,21 @@ scan-sim: finish
 fullframe:
 	BUILD=build/fullframe tests/run_fullframe.sh
 
+# OWN CHECKS ON THE ROUTED DATABASE
+# The floorplan targets, the clock report and the slack at the 120 MHz period.
+own-checks: finish
+	@mkdir -p build/owncheck
+	@status=0; \
+	for check in check_floorplan clock_report slack_at_period; do \
+	  CHECK_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/$$check.tcl > build/owncheck/$$check.txt 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|INFO)|^slack at|^clock report" build/owncheck/$$check.txt; \
+	done; \
+	exit $$status
+
 # SIGN-OFF
-# Every level from a clean checkout to GDS, then the command and the project's own scripts.
+# Every level from a clean checkout to GDS, then the command and the project's own scripts. The own
+# checks run after the command whatever its verdict, and either failing fails the target.
 signoff: handoff fourstate fourstate-netlist scan-sim fullframe
-	signoff run signoff/msr.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/msr.toml -j $(SIGNOFF_CORES); status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, and again by reading the plan after
 the specification was written. Each row gives the failing case, its severity, the fix that the
 specification now carries, and the test or run that covers it. Rows 12 to 14 come from the second
-reading.
+reading. Row 15 is a case that the first global route showed, worked through again on the changed
+floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -100,3 +101,11 @@ reading.
      - medium
      - A snapshot is also taken on every stream error and overrun, and waits while the crossing is busy.
      - Bench run with every frame shorter than HEIGHT
+   * - 15
+     - With both bank columns side by side and each channel closed by bank rows on both sides, channel
+       B's 1,751 nets leave through about 700 tracks, and nothing crosses the columns below Metal5, so
+       global routing overflows in 22,749 places (grt-1).
+     - high
+     - The columns stand flush with the core's west and east edges, each half channel opens into a
+       1,003 um spine, and the channel height follows the nets through its mouth.
+     - Global route of the new floorplan (grt-2, no overflow) and the floorplan check in CI

@@ -379,9 +379,17 @@ Clock tree
 The clock enters at the south-west corner, about 4 mm of Manhattan distance from the farthest bank. A
 trunk of four sg13g2_buf_16 cells, placed by the flow from the floorplan's objects, carries it on
 Metal4 and Metal5 with double width and spacing to the south edge of the bank block. The tree builder
-grows the branches below the trunk with clusters of at most 8 sinks, the kit's fanout limit. The SRAM
-clock pins are then fed through short buffer chains that bring them 0.25 to 0.30 ns ahead of the mean
-register arrival. pclk has its own small tree near the APB pins.
+grows the branches below the trunk with clusters of at most 8 sinks, the kit's fanout limit. pclk has
+its own small tree near the APB pins.
+
+The 83 clock gates (sg13g2_slgcp_1) have a weak output, so each is moved to the centre of its
+registers before the tree is built. Left beside its enable logic, the engine's gate drove 700 um of
+wire and took 0.6 ns, and the tree builder padded every other branch up to it. After the tree, each
+gated branch is brought within 0.06 ns of the ungated registers' mean by a short delay chain at its
+gate, and a branch that is late is fed one buffer higher up. Each SRAM clock pin then gets a strong
+buffer at an early tree net and a chain sized in 20 ps steps from the measured delays of
+sg13g2_dlygate4sd1_1, sg13g2_buf_4 and sg13g2_buf_2, aimed at 0.275 ns ahead of the mean register
+arrival with 15 ps of tolerance, so that legalization and routing keep it inside 0.25 to 0.30 ns.
 
 Timing plan
 -----------

@@ -62,6 +62,29 @@ proc masters {} {
   return $result
 }
 
+# The router can't read back some of its own wires (DRT-1010, a wire that it
+# takes as diagonal, seen on tie nets to the SRAM BIST pins). Those nets lose
+# their wires and the router starts again.
+proc route_keeping_wires {} {
+  global reports
+  for {set attempt 0} {$attempt < 10} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/route_repair_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} { return $log }
+    set nets {}
+    foreach {match name} [regexp -all -inline {DRT-1010\] Unsupported non-orthogonal wire [^\n]* on net (\S+)} $log] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net eq "NULL" || [$net getWire] eq "NULL"} { flow_fail "detailed_route: $message" }
+      odb::dbWire_destroy [$net getWire]
+      lappend nets $name
+    }
+    if {![llength $nets]} { flow_fail "detailed_route: $message" }
+    puts "route_repair: the router could not read the wires of [llength $nets] nets ([lrange $nets 0 4]), routed again"
+  }
+  flow_fail "detailed_route still fails after $attempt attempts"
+}
+
 proc extracted_slack {spef} {
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
   write_spef $spef
@@ -122,9 +145,7 @@ check_placement -verbose -report_file_name $reports/check_placement_repair.txt
 # DETAILED ROUTE
 set_thread_count 8
 for {set round 0} {$round < 3} {incr round} {
-  utl::teeStringBegin
-  detailed_route -output_drc $reports/route_repair_drc.rpt -droute_end_iter 64 -verbose 1
-  set route_log [utl::teeStringEnd]
+  set route_log [route_keeping_wires]
   set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
   if {![llength $counts]} { flow_fail "detailed_route reported no violation count" }
   set markers [lindex $counts end]
