@@ -62,27 +62,62 @@ proc masters {} {
   return $result
 }
 
-# The router can't read back some of its own wires (DRT-1010, a wire that it
-# takes as diagonal, seen on tie nets to the SRAM BIST pins). Those nets lose
-# their wires and the router starts again.
+# The router can't read back some of its own wires (DRT-1010). A path that
+# ends at an SRAM pin with an extended point, next to a jog on the same layer,
+# is read as one diagonal wire. Such nets
+# lose their wires before each detailed route. Should the router still refuse,
+# every signal net is routed again from its guides.
+proc unreadable {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set paths {}
+  set path {}
+  while {[set op [$decoder next]] != 12} {
+    if {$op <= 2} {
+      if {[llength $path]} { lappend paths $path }
+      set path [list [expr {$op == 0 ? [[$decoder getLayer] getName] : ""}] 0]
+    } elseif {$op == 4 || $op == 5} {
+      lappend path [lrange [$decoder getPoint] 0 1]
+      if {$op == 5} { lset path 1 1 }
+    }
+  }
+  if {[llength $path]} { lappend paths $path }
+  foreach first [lrange $paths 0 end-1] second [lrange $paths 1 end] {
+    if {!([lindex $first 1] || [lindex $second 1]) || [lindex $first 0] ne [lindex $second 0]} continue
+    if {[llength $first] < 4 || [llength $second] < 4} continue
+    set first_vertical [expr {[lindex $first 2 0] == [lindex $first 3 0]}]
+    set second_vertical [expr {[lindex $second 2 0] == [lindex $second 3 0]}]
+    if {$first_vertical != $second_vertical} { return 1 }
+  }
+  return 0
+}
+
+proc unroute {all} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} continue
+    if {$all || [unreadable $wire]} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
 proc route_keeping_wires {} {
   global reports
-  for {set attempt 0} {$attempt < 10} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/route_repair_drc.rpt -droute_end_iter 64 -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} { return $log }
-    set nets {}
-    foreach {match name} [regexp -all -inline {DRT-1010\] Unsupported non-orthogonal wire [^\n]* on net (\S+)} $log] {
-      set net [[ord::get_db_block] findNet $name]
-      if {$net eq "NULL" || [$net getWire] eq "NULL"} { flow_fail "detailed_route: $message" }
-      odb::dbWire_destroy [$net getWire]
-      lappend nets $name
-    }
-    if {![llength $nets]} { flow_fail "detailed_route: $message" }
-    puts "route_repair: the router could not read the wires of [llength $nets] nets ([lrange $nets 0 4]), routed again"
-  }
-  flow_fail "detailed_route still fails after $attempt attempts"
+  puts "route_repair: [unroute 0] nets with wires that the router can't read lose them"
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/route_repair_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} { return $log }
+  if {![string match "*DRT-1010*" $message]} { flow_fail "detailed_route: $message" }
+  puts "route_repair: the router refused a wire ($message), so [unroute 1] nets are routed again from their guides"
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/route_repair_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {$failed} { flow_fail "detailed_route: $message" }
+  return $log
 }
 
 proc extracted_slack {spef} {
