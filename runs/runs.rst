@@ -26,6 +26,38 @@ clock tree. Area is standard-cell area without the 1,250,308 um2 of SRAM.
 | grt-1       | e4da3d4 | global route,   | -       | -       | -       | 22,749   | -    | -         |
 |             |         | stopped         |         |         |         |          |      |           |
 +-------------+---------+-----------------+---------+---------+---------+----------+------+-----------+
+| place-p3    | 261fd0c | placement, bank | 0.507   | 0       | -0.218  | 3 (trial | -    | 851,759   |
+|             |         | columns at the  |         |         |         | pass)    |      |           |
+|             |         | core edges      |         |         |         |          |      |           |
++-------------+---------+-----------------+---------+---------+---------+----------+------+-----------+
+| cts-2       | 261fd0c | clock tree and  | 0.449   | 0       | 0.071   | -        | -    | 935,497   |
+|             |         | repair          |         |         |         |          |      |           |
++-------------+---------+-----------------+---------+---------+---------+----------+------+-----------+
+| grt-2       | e92cc64 | global route    | 0.006   | 0       | -0.033  | 0        | -    | -         |
+|             |         | and repair,     |         |         |         |          |      |           |
+|             |         | on cts-2        |         |         |         |          |      |           |
++-------------+---------+-----------------+---------+---------+---------+----------+------+-----------+
+| route-1     | e92cc64 | detailed route  | 0.782   | 0       | -0.174  | 0        | 0    | -         |
+|             |         | on grt-2,       | (extr.) |         | (extr.) |          | (44  |           |
+|             |         | clean checkout  |         |         |         |          | ant.)|           |
++-------------+---------+-----------------+---------+---------+---------+----------+------+-----------+
+| cts-3       | 3bd12d2 | clock tree with | 0.449   | 0       | 0.061   | -        | -    | 930,941   |
+|             |         | balanced gated  |         |         |         |          |      |           |
+|             |         | branches        |         |         |         |          |      |           |
++-------------+---------+-----------------+---------+---------+---------+----------+------+-----------+
+| grt-3       | 3bd12d2 | global route    | -0.149  | -       | 0.031   | 0        | -    | -         |
+|             |         | and repair, on  |         |         |         |          |      |           |
+|             |         | cts-3           |         |         |         |          |      |           |
++-------------+---------+-----------------+---------+---------+---------+----------+------+-----------+
+| route-2     | 3bd12d2 | detailed route  | 0.563   | 0       | -0.157  | 0        | 0    | -         |
+|             |         | on grt-3        | (extr.) |         | (extr.) |          | (33  |           |
+|             |         |                 |         |         |         |          | ant.)|           |
++-------------+---------+-----------------+---------+---------+---------+----------+------+-----------+
+| repair-1    | c0adfed | post-route      | -       | -       | -       | -        | -    | -         |
+|             |         | repair, failed: |         |         |         |          |      |           |
+|             |         | 2 antenna nets  |         |         |         |          |      |           |
+|             |         | left unrouted   |         |         |         |          |      |           |
++-------------+---------+-----------------+---------+---------+---------+----------+------+-----------+
 
 Checks of the sign-off command on the sources:
 
@@ -63,5 +95,9 @@ Checks of the sign-off command on the sources:
 +-------------+---------+------------------------------------------------------------------------+
 
 The records beside this table describe the runs: the section trial, the sizing from the first
-synthesis, the first placements, and the clock tree with the first global route. The clock figures of
+synthesis, the first placements, the clock tree with the first global route, the floorplan with the
+bank columns at the core edges (floorplan_route.rst), the clock balancing (clock_balance.rst) and the
+routing and repair runs (route_repair.rst). "extr." marks slack on parasitics extracted with the kit's
+rules; the DRC column of routing rows gives the router's own markers and, in brackets, the nets that
+break the antenna rules before repair. The clock figures of
 cts-1 (2.668 ns insertion, 0.676 ns skew) rest on estimated parasitics.
