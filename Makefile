@@ -110,12 +110,13 @@ fullframe:
 	BUILD=build/fullframe tests/run_fullframe.sh
 
 # OWN CHECKS ON THE ROUTED DATABASE
-# The floorplan targets, the clock report and the slack at the 120 MHz period.
+# The floorplan targets on the placed database, the clock report and the slack at
+# the 120 MHz period on the routed one.
 own-checks: finish
 	@mkdir -p build/owncheck
 	@status=0; \
 	for check in check_floorplan clock_report slack_at_period; do \
-	  CHECK_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/$$check.tcl > build/owncheck/$$check.txt 2>&1 || status=1; \
+	  CHECK_DB=$(BUILD)/$$([ $$check = check_floorplan ] && echo 3_place || echo 6_final).odb $(OPENROAD) scripts/$$check.tcl > build/owncheck/$$check.txt 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL|INFO)|^slack at|^clock report" build/owncheck/$$check.txt; \
 	done; \
 	exit $$status

@@ -51,3 +51,24 @@ Extraction now runs on the written database in a session of its own.
 The diode rounds converged from 37 to 3 to 2 nets, but the loop repaired the last two and left them
 unrouted, and the stage failed. Each round now ends in a detailed route (at most five rounds), and what
 is left goes to the sign-off's antenna check.
+
+Sign-off run (signoff-1)
+------------------------
+
+The post-route repair at commit bc0383a converged in four rounds (35, 1, then 0 antenna nets) and left
+setup +0.563 ns (slow), hold +0.017 ns (fast) and +0.076 ns (slow), with 27 slew, capacitance or fanout
+faults. `make signoff` then wrote the GDS and the views, and the own scripts passed (four-state on RTL
+and netlist, scan shift through all eight chains of the final netlist, three full-size frames).
+
+The sign-off command passed lock, design, size, structure, bench, equiv, crossings, coverage,
+placement, antenna, parasitics, grid, corners, constrained, exceptions, clocks, sdc, macros, routing,
+gatesim, power, mutants, rtl, ir (0.13% VDD, 0.12% VSS) and lvs. It failed slack (hold -2.6 ps fast,
+-9.0 ps typical; setup passes everywhere) and electrical (28 slew, 13 capacitance, 5 fanout misses at
+the slow corner, worst A_DIN[20] of banks 4 and 6 at 2.14 ns against 0.595 ns). DRC did not finish
+within the session: the main and back-end decks' reports and four of the six extra-rule tiles held no
+marker when the session ended, and tiles 0 and 4 were still running after about two hours, so drc has
+no verdict and the run has no final verdict.
+
+The project's own scripts on the routed database: insertion 2.473 ns (passes), register skew 0.807 ns
+and seven SRAM offsets outside the window (missed), and at 8.333 ns setup WNS +0.216 ns with no
+failing endpoint and hold -0.048 ns at the fast corner.
