@@ -1,6 +1,6 @@
 BACKEND_COMMON := $(COMMON) $(FLOW_LIB)/report.tcl
 
-.PHONY: cts global-route route route-repair finish handoff
+.PHONY: cts global-route route route-repair route-eco finish handoff
 
 cts: place
 	$(call stage,4_cts.odb,$(BUILD)/3_place.odb $(BACKEND_COMMON) $(FLOW_LIB)/cts.tcl $(FLOW_BLOCK)/clock.tcl,$(OPENROAD) $(FLOW_LIB)/cts.tcl)
@@ -12,10 +12,14 @@ route: global-route
 	$(call stage,5_route.odb,$(BUILD)/5_1_grt.odb $(BACKEND_COMMON) $(FLOW_LIB)/route.tcl,ROUTE_STEP=detailed $(OPENROAD) $(FLOW_LIB)/route.tcl)
 
 route-repair: route
-	$(call stage,5_2_repair.odb,$(BUILD)/5_route.odb $(BACKEND_COMMON) $(FLOW_LIB)/route_repair.tcl,$(OPENROAD) $(FLOW_LIB)/route_repair.tcl)
+	$(call stage,5_2_repair.odb,$(BUILD)/5_route.odb $(BACKEND_COMMON) $(FLOW_LIB)/reroute.tcl $(FLOW_LIB)/route_repair.tcl,$(OPENROAD) $(FLOW_LIB)/route_repair.tcl)
 
-finish: route-repair
-	$(call stage,6_final.odb,$(BUILD)/5_2_repair.odb $(BACKEND_COMMON) $(FLOW_LIB)/finish.tcl,$(OPENROAD) $(FLOW_LIB)/finish.tcl)
+# The ECO on the routed database times it with sign-off's own parasitics.
+route-eco: route-repair
+	$(call stage,5_3_eco.odb,$(BUILD)/5_2_repair.odb $(BACKEND_COMMON) $(FLOW_LIB)/reroute.tcl $(FLOW_LIB)/route_eco.tcl,$(OPENROAD) $(FLOW_LIB)/route_eco.tcl)
+
+finish: route-eco
+	$(call stage,6_final.odb,$(BUILD)/5_3_eco.odb $(BACKEND_COMMON) $(FLOW_LIB)/finish.tcl,$(OPENROAD) $(FLOW_LIB)/finish.tcl)
 
 # HAND-OFF VIEWS
 # One session for each corner, so each timing view sees its own corner alone.

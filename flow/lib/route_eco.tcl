@@ -1,0 +1,78 @@
+source $::env(FLOW_LIB)/common.tcl
+source $::env(FLOW_LIB)/report.tcl
+source $::env(FLOW_LIB)/reroute.tcl
+set stage_tag route_eco
+
+# CORNERS
+# Sign-off times hold at the typical corner too, so the ECO loads it beside the
+# flow's two.
+set corners {slow typ fast}
+set cell_libs(typ) [list $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+set macro_libs(typ) {}
+foreach name $macro_names { lappend macro_libs(typ) $kit_ref/sg13g2_sram/lib/${name}_typ_1p20V_25C.lib }
+array set spef_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+
+open_stage $out/5_2_repair.odb 1
+set block [ord::get_db_block]
+
+# SIGN-OFF PARASITICS
+# Each corner reads the parasitics that sign-off extracted from this database,
+# so the ECO sees the slacks and slews that sign-off judges.
+proc read_signoff_parasitics {folder} {
+  global spef_corner
+  foreach corner [array names spef_corner] {
+    set spef $folder/parasitics/$spef_corner($corner).spef
+    if {![file exists $spef]} { flow_fail "no sign-off parasitics in $spef" }
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    read_spef -corner $corner $spef
+    sta::set_path_divider /
+  }
+}
+
+proc eco_summary {title} {
+  set line "$::stage_tag: $title"
+  append line [format ", setup WNS %.3f ns TNS %.3f ns (slow)" [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]]
+  foreach corner {slow typ fast} {
+    append line [format ", hold %.3f ns (%s)" [sta::worst_slack -min -corner $corner] $corner]
+  }
+  append line ", [count_design_faults] slew, capacitance or fanout faults"
+  puts $line
+}
+
+set parasitics $out/eco_parasitics
+catch {exec signoff run signoff/msr.toml --only parasitics -D stage=5_2_repair --out $parasitics >& $out/logs/eco_parasitics.log}
+read_signoff_parasitics $parasitics
+eco_summary "routed and repaired"
+report_to $reports/route_eco_before.txt {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  foreach corner {slow typ fast} {
+    report_checks -path_delay min -corner $corner -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3
+  }
+}
+
+set before [signatures]
+set cells [masters]
+
+# REPAIR
+remove_fillers
+set_routing_layers -signal [lindex $routing_layers 1]-[lindex $routing_layers end] -clock Metal4-[lindex $routing_layers end]
+dict for {layer adjustment} $route_adjustment { set_global_routing_layer_adjustment $layer $adjustment }
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin 0.02 -setup_margin 0.1
+legalize_changed $cells
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+puts "$stage_tag: [unroute_changed $before] nets new or changed"
+eco_summary "repaired on estimated wires for the changed nets"
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose -report_file_name $reports/check_placement_eco.txt
+
+# DETAILED ROUTE
+lassign [route_changed_nets] markers antennas round
+if {$antennas} { puts "$stage_tag: $antennas nets still break the antenna rules after $round rounds" }
+global_connect
+check_supplies placed
+write_stage 5_3_eco
+report_stage 5_3_eco
