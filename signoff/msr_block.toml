@@ -1,0 +1,94 @@
+include = ["signoff/msr.limits.toml", "signoff/msr_power.toml"]
+design = "design.json"
+patience = 4
+
+# An earlier stage's database can stand in while working: -D stage=3_place
+[vars]
+stage = "6_final"
+
+[files]
+synth = "build/msr/1_synth.v"
+odb = "build/msr/$stage.odb"
+gds = "build/msr/$stage.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/msr_clocks.sdc", "constraints/msr_func.sdc", "constraints/msr_ports.sdc", "constraints/msr_crossings.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/msr_clocks.sdc", "constraints/msr_shift.sdc", "constraints/msr_ports.sdc", "constraints/msr_crossings.sdc"]
+
+# PORT BUDGETS BEYOND THE SPECIFICATION'S
+# Scan ports have a budget of a tenth of the 40 ns shift period in both modes. The
+# functional ports keep their functional budgets in shift mode, where the same SDC
+# times them against the 40 ns clocks.
+[[timing.port]]
+name = ["scan_in*"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["s_axis_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = ["m_axis_*"]
+modes = ["shift"]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = ["paddr*", "psel", "penable", "pwrite", "pwdata*", "prdata*", "pready", "pslverr"]
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+
+# POWER
+[power]
+workload = "test=workload"
+
+# UNREAD PORTS
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "registers sit at word addresses, so the byte lanes of paddr are ignored, and no register has a field above bit 15"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through its domain's two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.request_reg", "u_config_cdc.acknowledge_reg", "u_config_cdc.reload_reg", "u_status_cdc.request_reg", "u_status_cdc.acknowledge_reg"]
+reason = "four-phase request and acknowledge of the configuration and status crossings, and the reload request after rst_n, each through msr_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.transfer[*]_reg"]
+reason = "the transfer register holds still while the request is raised, and the clk side loads it only under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_cdc.held[*]_reg"]
+reason = "the held snapshot is loaded only while no handshake runs and holds still until the acknowledge, and the pclk side loads it only under the synchronized request"

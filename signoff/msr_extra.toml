@@ -1,0 +1,4 @@
+include = "signoff/msr_block.toml"
+
+[decks]
+extra_rules = true
