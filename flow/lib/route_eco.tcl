@@ -1,6 +1,7 @@
 source $::env(FLOW_LIB)/common.tcl
 source $::env(FLOW_LIB)/report.tcl
 source $::env(FLOW_LIB)/reroute.tcl
+source $::env(FLOW_LIB)/clock_trim.tcl
 set stage_tag route_eco
 
 # CORNERS
@@ -35,44 +36,70 @@ proc eco_summary {title} {
   foreach corner {slow typ fast} {
     append line [format ", hold %.3f ns (%s)" [sta::worst_slack -min -corner $corner] $corner]
   }
-  append line ", [count_design_faults] slew, capacitance or fanout faults"
+  set faults [count_design_faults]
+  append line ", $faults slew, capacitance or fanout faults"
   puts $line
+  return $faults
 }
 
-set parasitics $out/eco_parasitics
-catch {exec signoff run signoff/msr.toml --only parasitics -D stage=5_2_repair --out $parasitics >& $out/logs/eco_parasitics.log}
-read_signoff_parasitics $parasitics
-eco_summary "routed and repaired"
-report_to $reports/route_eco_before.txt {
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
+proc hold_met {} {
   foreach corner {slow typ fast} {
-    report_checks -path_delay min -corner $corner -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3
+    if {[sta::worst_slack -min -corner $corner] < 0.0} { return 0 }
   }
+  return 1
 }
 
-set before [signatures]
-set cells [masters]
+# ROUNDS
+# Each round reads sign-off's parasitics of the last database. The clock is
+# trimmed first, and hold is repaired only in a round that leaves the clock
+# as it is, because the changed clock nets carry no parasitics until the next
+# extraction. Slew, capacitance and fanout are repaired in every round.
+set eco_rounds 4
+set database $out/5_2_repair.odb
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set parasitics $out/eco_parasitics
+  catch {exec signoff run signoff/msr.toml --only parasitics -D stage=[file rootname [file tail $database]] --out $parasitics >& $out/logs/eco_parasitics_$round.log}
+  read_signoff_parasitics $parasitics
+  set faults [eco_summary "round $round, measured on [file tail $database]"]
+  if {$round == 1} {
+    report_to $reports/route_eco_before.txt {
+      report_check_types -max_slew -max_capacitance -max_fanout -violators
+      foreach corner {slow typ fast} {
+        report_checks -path_delay min -corner $corner -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3
+      }
+    }
+  }
 
-# REPAIR
-remove_fillers
-set_routing_layers -signal [lindex $routing_layers 1]-[lindex $routing_layers end] -clock Metal4-[lindex $routing_layers end]
-dict for {layer adjustment} $route_adjustment { set_global_routing_layer_adjustment $layer $adjustment }
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 0.02 -setup_margin 0.1
-legalize_changed $cells
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-puts "$stage_tag: [unroute_changed $before] nets new or changed"
-eco_summary "repaired on estimated wires for the changed nets"
+  set before [signatures]
+  set cells [masters]
+  remove_fillers
+  set_routing_layers -signal [lindex $routing_layers 1]-[lindex $routing_layers end] -clock Metal4-[lindex $routing_layers end]
+  dict for {layer adjustment} $route_adjustment { set_global_routing_layer_adjustment $layer $adjustment }
+  global_route -start_incremental
+  set clock_changes [expr {$round < $eco_rounds ? [trim_clock $round] : 0}]
+  if {!$clock_changes && !$faults && [hold_met]} {
+    global_route -end_incremental
+    filler_placement $fill_cells
+    global_connect
+    puts "$stage_tag: round $round, clock settled, hold met and no slew, capacitance or fanout faults"
+    break
+  }
+  repair_design -slew_margin 10 -cap_margin 10
+  if {!$clock_changes} { repair_timing -hold -hold_margin 0.02 -setup_margin 0.1 }
+  legalize_changed $cells
+  global_route -end_incremental -congestion_report_file $reports/congestion_eco_$round.rpt
+  puts "$stage_tag: round $round, [unroute_changed $before] nets new or changed"
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose -report_file_name $reports/check_placement_eco.txt
 
-filler_placement $fill_cells
-global_connect
-check_placement -verbose -report_file_name $reports/check_placement_eco.txt
+  lassign [route_changed_nets] markers antennas antenna_rounds
+  if {$antennas} { puts "$stage_tag: $antennas nets still break the antenna rules after $antenna_rounds rounds" }
+  global_connect
+  set database $out/5_3_eco_round$round.odb
+  write_db $database
+}
 
-# DETAILED ROUTE
-lassign [route_changed_nets] markers antennas round
-if {$antennas} { puts "$stage_tag: $antennas nets still break the antenna rules after $round rounds" }
-global_connect
 check_supplies placed
 write_stage 5_3_eco
 report_stage 5_3_eco
