@@ -54,7 +54,7 @@ proc hold_met {} {
 # trimmed first, and hold is repaired only in a round that leaves the clock
 # as it is, because the changed clock nets carry no parasitics until the next
 # extraction. Slew, capacitance and fanout are repaired in every round.
-set eco_rounds 4
+set eco_rounds 3
 set database $out/5_2_repair.odb
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set parasitics $out/eco_parasitics
@@ -77,11 +77,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   dict for {layer adjustment} $route_adjustment { set_global_routing_layer_adjustment $layer $adjustment }
   global_route -start_incremental
   set clock_changes [expr {$round < $eco_rounds ? [trim_clock $round] : 0}]
-  if {!$clock_changes && !$faults && [hold_met]} {
+  if {!$clock_changes && !$faults && [hold_met] && ![count_antennas]} {
     global_route -end_incremental
     filler_placement $fill_cells
     global_connect
-    puts "$stage_tag: round $round, clock settled, hold met and no slew, capacitance or fanout faults"
+    puts "$stage_tag: round $round, clock settled, hold met, no slew, capacitance, fanout or antenna faults"
     break
   }
   repair_design -slew_margin 10 -cap_margin 10
@@ -93,7 +93,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_connect
   check_placement -verbose -report_file_name $reports/check_placement_eco.txt
 
-  lassign [route_changed_nets] markers antennas antenna_rounds
+  # Diodes go in only in the last round, because each diode round routes again.
+  lassign [route_changed_nets [expr {$round == $eco_rounds ? 5 : 0}]] markers antennas antenna_rounds
   if {$antennas} { puts "$stage_tag: $antennas nets still break the antenna rules after $antenna_rounds rounds" }
   global_connect
   set database $out/5_3_eco_round$round.odb
