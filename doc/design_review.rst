@@ -29,8 +29,9 @@ floorplan.
      - The skew limit can't hold the SRAM clock offset and the port window together (0.5 ns early SRAM
        pins with a port register 0.3 ns late give 0.8 ns).
      - high
-     - SRAM pins 0.25 to 0.30 ns early, every register within 0.25 ns of the mean.
-     - Clock report on every routed run
+     - SRAM pins 0.25 to 0.30 ns early, every register within 0.25 ns of the mean, trimmed again on
+       the routed database from extracted parasitics.
+     - Clock report on every routed run; route_eco.rst
    * - 3
      - The recursion loop has about 13.8 ns of logic in two stages at 8.333 ns, not 15.5, so a 7.75 ns
        split misses by 0.88 ns.

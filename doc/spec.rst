@@ -391,6 +391,14 @@ buffer at an early tree net and a chain sized in 20 ps steps from the measured d
 sg13g2_dlygate4sd1_1, sg13g2_buf_4 and sg13g2_buf_2, aimed at 0.275 ns ahead of the mean register
 arrival with 15 ps of tolerance, so that legalization and routing keep it inside 0.25 to 0.30 ns.
 
+Routing lengthens the branch nets by more than an estimate can tell. On extracted parasitics the
+nets into and out of the bank capture gates carried up to three times their estimated capacitance,
+and those branches came 0.25 to 0.62 ns late. The tree is therefore trimmed again on the routed
+database, from the sign-off command's own parasitics at the slow corner. A gate whose delay exceeds
+0.30 ns gets a sg13g2_buf_16 beside it that takes over its loads, and the chains in front of the
+gates and the SRAM clock pins are resized from the measured error, with extraction and incremental
+routing between rounds (runs/route_eco.rst).
+
 Timing plan
 -----------
 

@@ -53,8 +53,10 @@ proc hold_met {} {
 # Each round reads sign-off's parasitics of the last database. The clock is
 # trimmed first, and hold is repaired only in a round that leaves the clock
 # as it is, because the changed clock nets carry no parasitics until the next
-# extraction. Slew, capacitance and fanout are repaired in every round.
-set eco_rounds 3
+# extraction. Slew, capacitance and fanout are repaired in every round. A
+# second trim round crashed the incremental global router (signal 11 after
+# legalization, with five gate chains taken out), so the clock is trimmed once.
+set eco_rounds 2
 set database $out/5_2_repair.odb
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set parasitics $out/eco_parasitics
