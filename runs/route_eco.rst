@@ -83,3 +83,51 @@ That run's second measurement shows what one trim round gained: the late branche
 (bank 5) to +0.30 ns, the column branch from +0.32 to +0.22 ns, 48 slew, capacitance and fanout
 faults fell to 15, and hold at the fast corner stood at +0.006 ns. The stage now trims once, so the
 second trim round's gain is not taken, and the crash is not diagnosed further.
+
+Result
+------
+
+The ECO stage (eco-1, commit 8dc3c04) took 2,608 s. Its own lines::
+
+    route_eco: round 1, measured on 5_2_repair.odb, setup WNS 0.311 ns TNS 0.000 ns (slow), hold 0.047 ns (slow), hold 0.018 ns (typ), hold 0.013 ns (fast), 48 slew, capacitance or fanout faults
+    route_eco: clock round 1, mean register arrival 2.527 ns, 11 branches late and 0 early by more than 0.08 ns, 17 changes
+    route_eco: round 2, measured on 5_3_eco_round1.odb, setup WNS 0.311 ns TNS 0.000 ns (slow), hold 0.175 ns (slow), hold 0.078 ns (typ), hold 0.006 ns (fast), 15 slew, capacitance or fanout faults
+    route_eco: round 1, 0 router violations, 0 nets break the antenna rules
+
+Nine gates got a buffer of their own, and seven SRAM chains and the engine gate's chain were resized.
+`make signoff` then ran in the same clone (signoff-2, commit 24ab231). The project's clock report
+and the sign-off command, before and after the ECO:
+
++---------------------------------------+----------------------------+----------------------------+
+| Figure                                | signoff-1 (no ECO)         | signoff-2                  |
++=======================================+============================+============================+
+| Hold WNS, fast / typical / slow       | -0.003 / -0.009 / -        | +0.046 / +0.120 / +0.229   |
++---------------------------------------+----------------------------+----------------------------+
+| Setup WNS, slow, func / shift         | passes                     | +0.651 / +1.041 ns         |
++---------------------------------------+----------------------------+----------------------------+
+| Slew, capacitance, fanout misses      | 28, 13, 5                  | 7, 4, 0                    |
++---------------------------------------+----------------------------+----------------------------+
+| Register skew                         | 0.807 ns                   | 0.585 ns                   |
++---------------------------------------+----------------------------+----------------------------+
+| Registers around the mean             | -0.247 to +0.559 ns        | -0.209 to +0.376 ns        |
++---------------------------------------+----------------------------+----------------------------+
+| SRAM pins ahead of the mean           | -0.037 to 0.268 ns, 7 out  | 0.233 to 0.502 ns, 5 out   |
++---------------------------------------+----------------------------+----------------------------+
+| Insertion delay                       | 2.473 ns                   | 2.431 ns                   |
++---------------------------------------+----------------------------+----------------------------+
+| Standard cells, area                  | 58,310, 935,969 um2        | 58,356, 936,613 um2        |
++---------------------------------------+----------------------------+----------------------------+
+
+Still open after signoff-2:
+
+- 7 slew and 4 capacitance misses at the slow corner. The worst are the shared write data nets of
+  banks 0 and 2 (A_DIN[40] at 0.727 ns against 0.595 ns) and an engine register's output at 342 fF.
+  repair_design ran in both rounds on sign-off's parasitics and left them. It sizes its buffers on
+  the global router's estimate of the changed nets, which reads lower than extraction. An explicit
+  buffer at each such driver, sized from the extracted load, has not been tried.
+- The register band and five SRAM offsets. One trim round took the late branches from +0.61 to about
+  +0.3 ns, and the second round that would have taken the rest crashed the router. Bank 5's SRAM
+  chain was taken out in the first round (lead -0.08 ns) and is now 0.50 ns ahead.
+- The main run left out the kit's extra DRC rules. Their run on the same GDS had four of its six tiles
+  still running when this record was written; tiles 1 and 2 ended with no marker.
+- The record check had no row in runs/signoff.csv, which `signoff run --record` writes.

@@ -58,6 +58,38 @@ clock tree. Area is standard-cell area without the 1,250,308 um2 of SRAM.
 |             |         | 2 antenna nets  |         |         |         |          |      |           |
 |             |         | left unrouted   |         |         |         |          |      |           |
 +-------------+---------+-----------------+---------+---------+---------+----------+------+-----------+
+| cts-4       | bc96921 | clock tree, in  | 0.449   | 0       | 0.061   | -        | -    | 930,941   |
+|             |         | a clean clone   |         |         |         |          |      |           |
++-------------+---------+-----------------+---------+---------+---------+----------+------+-----------+
+| grt-4       | bc96921 | global route    | -0.149  | -       | 0.031   | 0        | -    | -         |
+|             |         | and repair      |         |         |         |          |      |           |
++-------------+---------+-----------------+---------+---------+---------+----------+------+-----------+
+| route-3     | bc96921 | detailed route  | 0.563   | 0       | -0.157  | 0        | 0    | -         |
+|             |         |                 | (extr.) |         | (extr.) |          | (33  |           |
+|             |         |                 |         |         |         |          | ant.)|           |
++-------------+---------+-----------------+---------+---------+---------+----------+------+-----------+
+| repair-2    | d240143 | post-route      | 0.311   | 0       | 0.013   | -        | 0    | -         |
+|             |         | repair (sign-   | (s.o.)  |         | (s.o.)  |          |      |           |
+|             |         | off parasitics) |         |         |         |          |      |           |
++-------------+---------+-----------------+---------+---------+---------+----------+------+-----------+
+| eco-1       | 8dc3c04 | ECO: clock trim | 0.651   | 0       | 0.046   | -        | 0    | 936,613   |
+|             |         | round, then     | (s.o.)  |         | (s.o.)  |          |      |           |
+|             |         | hold and slew   |         |         |         |          |      |           |
++-------------+---------+-----------------+---------+---------+---------+----------+------+-----------+
+
+Whole sign-off runs:
+
++-------------+---------+------------------------------------------------------------------------+
+| Run         | Commit  | Result                                                                 |
++=============+=========+========================================================================+
+| signoff-1   | bc0383a | working build; hold -2.6 ps fast and -9.0 ps typical, 46 electrical    |
+|             |         | misses, skew 0.807 ns; DRC without a verdict after two hours           |
++-------------+---------+------------------------------------------------------------------------+
+| signoff-2   | 24ab231 | clean clone through ECO and `make signoff`: FAIL on the stale slack    |
+|             |         | row and the missing record row; every other check passes but           |
+|             |         | electrical (7 slew, 4 capacitance, listed); DRC 0 markers, LVS         |
+|             |         | passes, 47.4 mW, IR 0.13%; skew 0.585 ns, band -0.209 to +0.376 ns     |
++-------------+---------+------------------------------------------------------------------------+
 
 Checks of the sign-off command on the sources:
 
@@ -96,8 +128,11 @@ Checks of the sign-off command on the sources:
 
 The records beside this table describe the runs: the section trial, the sizing from the first
 synthesis, the first placements, the clock tree with the first global route, the floorplan with the
-bank columns at the core edges (floorplan_route.rst), the clock balancing (clock_balance.rst) and the
-routing and repair runs (route_repair.rst). "extr." marks slack on parasitics extracted with the kit's
-rules; the DRC column of routing rows gives the router's own markers and, in brackets, the nets that
+bank columns at the core edges (floorplan_route.rst), the clock balancing (clock_balance.rst), the
+routing and repair runs (route_repair.rst) and the clock trim and ECO on the routed database
+(route_eco.rst). "extr." marks slack on parasitics extracted with the kit's
+rules and "s.o." slack on the sign-off command's parasitics (capacitance at 1.12 and 0.88 of nominal,
+via resistance set), with the flow's constraints for repair-2 and the functional mode for eco-1,
+whose figures are signoff-2's; the DRC column of routing rows gives the router's own markers and, in brackets, the nets that
 break the antenna rules before repair. The clock figures of
 cts-1 (2.668 ns insertion, 0.676 ns skew) rest on estimated parasitics.

@@ -7,35 +7,40 @@ from the previous frame's percentiles, and sends 12-bit linear RGB on after exac
 block `msr` is one flat level in IHP SG13G2 with nine SRAMs, closed at a 115.2 MHz pixel clock and
 planned for 120 MHz by timing ECO.
 
-![Routed msr, run signoff-1](runs/final.png)
+![Routed msr, run signoff-2](runs/final.png)
 
 The eight 512x64 node banks stand in two columns of four at the core's west and east edges, facing
 two channels whose halves open into the spine between the columns. The spine holds the surround
 engine and the bank ports. The column-sum SRAM sits below the west column, and the pixel path runs
 along the south band from the west pins to the east pins.
 
-**The block is not signed off.** The first full pass reached the GDS and ran the sign-off command
-(run signoff-1, commit bc0383a): setup passes in both modes at all corners, LVS, IR drop, antennas,
-routing and the function checks pass, but hold misses by 9 ps at the typical corner, 46 slew,
-capacitance and fanout limits are broken, and the clock skew and SRAM clock offset are missed on the
-routed database. Each miss stands in `signoff/pending` with its figure.
+**The block is not signed off.** The last full run (signoff-2) rebuilt every stage in a clean clone,
+ran the post-route ECO and the sign-off command. Setup and hold pass in both modes at the slow,
+typical and fast corners, and DRC (main and back-end rules), LVS, IR drop, antennas, routing and the
+function checks pass. Still open: 7 slew and 4 capacitance limits at the slow corner, the register
+band and five SRAM clock offsets on the routed database, and the kit's extra DRC rules, which run
+apart from the main run. Each miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Pixel clock, slow corner with OCV | 8.680 ns (115.2 MHz) | setup passes in both modes at all corners (WNS +0.563 ns at the slow corner); hold -2.6 ps fast, -9.0 ps typical (missed) | signoff-1 |
-| Pixel clock after ECO | 8.333 ns (120.0 MHz) | ECO not started; the routed base has setup WNS +0.216 ns and hold -0.048 ns (fast) at 8.333 ns | signoff-1 |
-| APB clock | 20 ns, asynchronous | passes | signoff-1 |
-| Scan shift | 40 ns, 8 chains | shift mode passes setup; own shift simulation passes on the final netlist (886 to 887 flops, 330 on pclk) | signoff-1 |
+| Pixel clock, slow corner with OCV | 8.680 ns (115.2 MHz) | setup WNS +0.651 ns (func) and +1.041 ns (shift) at the slow corner, TNS 0; hold WNS +0.229 ns slow, +0.120 ns typical, +0.046 ns fast in both modes | signoff-2 |
+| Pixel clock after ECO | 8.333 ns (120.0 MHz) | ECO not started; the routed base has setup WNS +0.216 ns with no failing endpoint and hold +0.011 ns (fast) at 8.333 ns | signoff-2 |
+| APB clock | 20 ns, asynchronous | passes | signoff-2 |
+| Scan shift | 40 ns, 8 chains | shift mode passes; own shift simulation passes on the final netlist (886 to 887 flops, 330 on pclk) | signoff-2 |
 | Latency | at most 28 clocks, fixed | 24 clocks for every beat | bench-s2 |
-| Throughput | one pixel per clock | pixels_per_clock = 1.0 | signoff-1 |
-| Outline | 1.6:1 at 52% utilization | 2,612.0 x 1,632.5 um die (1.600:1), 51.5% placed, 53.5% routed | place-p3, signoff-1 |
-| Pins | video west and east, APB and test south, clk south-west | floorplan check passes | signoff-1 |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | floorplan check and routing check pass | signoff-1 |
-| Clock insertion and skew | at most 2.7 ns and 0.6 ns | 2.473 ns insertion; 0.807 ns skew on the routed database (missed; 0.299 ns before routing, cts-3) | signoff-1 |
-| Static IR drop | at most 3% per rail | 0.13% VDD, 0.12% VSS, fed at the 544 TopMetal2 crossings of each rail | signoff-1 |
-| Size | about 33,000 cells | 44,692 logic cells at SECTIONS = 2; 58,310 placed cells routed | synth-s2, signoff-1 |
+| Throughput | one pixel per clock | pixels_per_clock = 1.0 | signoff-2 |
+| Outline | 1.6:1 at 52% utilization | 2,612.0 x 1,632.5 um die (1.600:1), 51.5% placed, 53.6% routed | place-p3, signoff-2 |
+| Pins | video west and east, APB and test south, clk south-west | floorplan check passes | signoff-2 |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | floorplan check and routing check pass | signoff-2 |
+| Clock insertion and skew | at most 2.7 ns and 0.6 ns, registers within 0.25 ns of the mean | 2.431 ns insertion, 0.585 ns register skew; registers -0.209 to +0.376 ns of the mean (missed) | signoff-2 |
+| SRAM clock offset | 0.25 to 0.30 ns ahead of the mean | four of nine inside; 0.233 to 0.244 ns on four, 0.502 ns on bank 5 (missed) | signoff-2 |
+| Electrical | Liberty's slew, capacitance and fanout | fanout met; 7 slew misses (worst 0.727 ns against 0.595 ns at an SRAM data pin) and 4 capacitance misses (worst 344 fF against 300 fF) at the slow corner | signoff-2 |
+| DRC and LVS | no marker, every pin on its net | DRC 0 markers (main and back-end rules), LVS passes | signoff-2 |
+| Static IR drop | at most 3% per rail | 0.13% (1.58 mV), fed at the 544 TopMetal2 crossings of each rail | signoff-2 |
+| Power | workload at 8.680 ns | 47.4 mW, 21.2 mW of it in the clock network | signoff-2 |
+| Size | about 33,000 cells | 44,734 logic cells at SECTIONS = 2; 58,356 placed cells routed | signoff-2 |
 
 Each run is listed in [runs/runs.rst](runs/runs.rst) with its commit, and the records beside it give
 the reports' own lines.
@@ -43,15 +48,16 @@ the reports' own lines.
 ## What is closed and what is open
 
 Closed: the specification and interface notes, the reference model, the full RTL, the testbench,
-constraints for both modes, the flow from synthesis to GDS and the hand-off views, scan with its own
-shift simulation, the four-state reset simulation, and the full-size frame test. In the sign-off run
-the lock, design, size, structure, bench, coverage, mutants, equiv, rtl, gatesim, crossings,
-placement, macros, grid, antenna, routing, parasitics, power, IR and LVS checks pass.
+constraints for both modes, the flow from synthesis to GDS with a post-route ECO stage and the
+hand-off views, scan with its own shift simulation, the four-state reset simulation, and the
+full-size frame test. In run signoff-2 every check of the sign-off command passes but electrical,
+which is listed, and record, for which that run had no recorded figures yet.
 
-Open, with their figures in `signoff/pending`: hold at the fast and typical corners, the slew,
-capacitance and fanout limits, the clock skew and SRAM clock offset after routing, and the 120 MHz
-ECO. The cell count is above the plan's estimate, as the sizing record explains. The DRC result of
-signoff-1 is given in runs/route_repair.rst.
+Open, with their figures in `signoff/pending`: the slew and capacitance limits, the register band and
+SRAM clock offsets after routing, and the 120 MHz ECO. The main sign-off run leaves out the kit's
+extra DRC rules, as a release run does above 10,000 cells, because they took over two hours on this
+die; `make signoff` runs them beside it from `signoff/msr_extra.toml`, and runs/route_eco.rst gives
+their result. The cell count is above the plan's estimate, as the sizing record explains.
 
 ## Use
 
@@ -61,7 +67,7 @@ signoff-1 is given in runs/route_repair.rst.
 | `make place` | synthesis, floorplan, scan, power grid and placement into `build/msr/` |
 | `make fullframe` | three 2,688 x 1,520 frames through the RTL against the model |
 | `make fourstate`, `make scan-sim` | the project's own reset and scan shift simulations |
-| `make signoff` | every stage to GDS and the hand-off views, then the sign-off command and the own scripts |
+| `make signoff` | every stage to GDS, the post-route ECO and the hand-off views, then the sign-off command, its extra DRC rules beside it, and the own scripts |
 
 Stages rerun when the content of their inputs changes. `build/` holds everything generated.
 
