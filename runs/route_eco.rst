@@ -130,4 +130,6 @@ Still open after signoff-2:
   chain was taken out in the first round (lead -0.08 ns) and is now 0.50 ns ahead.
 - The main run left out the kit's extra DRC rules. Their run on the same GDS had four of its six tiles
   still running when this record was written; tiles 1 and 2 ended with no marker.
-- The record check had no row in runs/signoff.csv, which `signoff run --record` writes.
+- The record check had no row in runs/signoff.csv. signoff-3 ran the command again on the same
+  database with --record, after the stale slack row was taken out, and gave SIGNOFF OPEN with only
+  electrical open.

@@ -90,6 +90,10 @@ Whole sign-off runs:
 |             |         | electrical (7 slew, 4 capacitance, listed); DRC 0 markers, LVS         |
 |             |         | passes, 47.4 mW, IR 0.13%; skew 0.585 ns, band -0.209 to +0.376 ns     |
 +-------------+---------+------------------------------------------------------------------------+
+| signoff-3   | e6b078b | the same database with the slack row removed, run with --record:       |
+|             |         | SIGNOFF OPEN, 27 checks pass, electrical open; lock N/A in the clone   |
+|             |         | (it passed in the working tree); runs/signoff.csv is this run's output |
++-------------+---------+------------------------------------------------------------------------+
 
 Checks of the sign-off command on the sources:
 

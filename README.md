@@ -17,7 +17,7 @@ along the south band from the west pins to the east pins.
 **The block is not signed off.** The last full run (signoff-2) rebuilt every stage in a clean clone,
 ran the post-route ECO and the sign-off command. Setup and hold pass in both modes at the slow,
 typical and fast corners, and DRC (main and back-end rules), LVS, IR drop, antennas, routing and the
-function checks pass. Still open: 7 slew and 4 capacitance limits at the slow corner, the register
+function checks pass. The verdict of the recorded run (signoff-3) is SIGNOFF OPEN. Still open: 7 slew and 4 capacitance limits at the slow corner, the register
 band and five SRAM clock offsets on the routed database, and the kit's extra DRC rules, which run
 apart from the main run. Each miss stands in `signoff/pending` with its figure.
 
@@ -50,8 +50,8 @@ the reports' own lines.
 Closed: the specification and interface notes, the reference model, the full RTL, the testbench,
 constraints for both modes, the flow from synthesis to GDS with a post-route ECO stage and the
 hand-off views, scan with its own shift simulation, the four-state reset simulation, and the
-full-size frame test. In run signoff-2 every check of the sign-off command passes but electrical,
-which is listed, and record, for which that run had no recorded figures yet.
+full-size frame test. In run signoff-3 every check of the sign-off command passes but electrical,
+which is listed; runs/signoff.csv holds that run's recorded figures.
 
 Open, with their figures in `signoff/pending`: the slew and capacitance limits, the register band and
 SRAM clock offsets after routing, and the 120 MHz ECO. The main sign-off run leaves out the kit's
