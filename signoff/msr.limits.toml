@@ -53,3 +53,9 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_pixels_per_clock"
 min = 1.0
+
+# OUTLINE
+# The 1.6:1 outline at 52% utilization, fixed at RTL freeze: 2,612.00 x 1,632.50 um.
+[[goal]]
+figure = "die_area_um2"
+max = 4270000

@@ -1,4 +1,5 @@
 include = "signoff/msr_block.toml"
+patience = 4
 
 # The kit's extra DRC rules take over two hours on this die, and a release run
 # leaves them out above 10,000 cells. They run on the same GDS from

@@ -1,6 +1,5 @@
 include = ["signoff/msr.limits.toml", "signoff/msr_power.toml"]
 design = "design.json"
-patience = 4
 
 # An earlier stage's database can stand in while working: -D stage=3_place
 [vars]

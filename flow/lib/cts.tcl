@@ -18,11 +18,47 @@ estimate_parasitics -placement
 puts [format "cts: before repair, setup WNS %.3f ns (slow), hold WNS %.3f ns (fast)" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 
+# SHARED SRAM INPUTS
+# Write data, address and control nets reach the SRAMs on both sides of a
+# channel. Each gets a buffer at the centre of those pins, so the run from the
+# logic ends at one strong driver and the stubs across the channel stay short.
+# Repair sized these nets on the estimate alone, and the routed A_DIN[40] of
+# banks 0 and 2 reached 0.727 ns against the pins' 0.595 ns.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set shared_buffer sg13g2_buf_4
+set shared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] isBlock] && [[$iterm getMTerm] getName] ne "A_CLK"} { lappend pins $iterm }
+  }
+  if {[llength $pins] < 2} continue
+  set x 0.0
+  set y 0.0
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x / double($dbu) / [llength $pins]}]
+    set y [expr {$y + $pin_y / double($dbu) / [llength $pins]}]
+  }
+  set load_pins [lmap iterm $pins { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+  insert_buffer -buffer_cell $shared_buffer -net [get_nets [$net getName]] -load_pins $load_pins \
+    -location [list $x $y] -buffer_name sram_input_buffer_$shared -net_name sram_input_net_$shared
+  incr shared
+}
+puts "cts: $shared nets shared by SRAMs buffered at their channels"
+
 # REPAIR
 # Setup keeps the margin for the 120 MHz ECO. Hold is repaired at both corners
-# with a margin, because a margin of 30 ps left nothing at sign-off.
+# with a margin, because a margin of 30 ps left nothing at sign-off. Sign-off's
+# extraction gave routed nets 1.12 times the estimated capacitance at the slow
+# corner, so repair keeps 20% of slew and capacitance in hand.
 set hold_margin 0.08
-repair_design -match_cell_footprint
+set slew_margin 20
+set cap_margin 20
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint
 repair_timing -setup -setup_margin $setup_margin -match_cell_footprint
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -match_cell_footprint
 

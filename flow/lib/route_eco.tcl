@@ -57,6 +57,8 @@ proc hold_met {} {
 # second trim round crashed the incremental global router (signal 11 after
 # legalization, with five gate chains taken out), so the clock is trimmed once.
 set eco_rounds 2
+set eco_hold_margin 0.05
+set eco_setup_margin 0.40
 set database $out/5_2_repair.odb
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set parasitics $out/eco_parasitics
@@ -87,7 +89,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     break
   }
   repair_design -slew_margin 10 -cap_margin 10
-  if {!$clock_changes} { repair_timing -hold -hold_margin 0.02 -setup_margin 0.1 }
+  # The 120 MHz rounds resize and reroute on this database, so hold keeps the
+  # margin that they need, and setup keeps what the shorter period needs.
+  if {!$clock_changes} { repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin }
   legalize_changed $cells
   global_route -end_incremental -congestion_report_file $reports/congestion_eco_$round.rpt
   puts "$stage_tag: round $round, [unroute_changed $before] nets new or changed"

@@ -46,11 +46,14 @@ global_route -start_incremental
 # Margins are small here, because each changed net is routed again.
 set route_setup_margin 0.05
 set route_hold_margin 0.03
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 # Buffer removal can merge the loads that repair_design has just split, past
 # the fanout limit and the SRAM pins' slew limit.
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin
+# Hold buffers may take setup slack only down to what the 120 MHz revision
+# needs, 0.347 ns shorter than this period, with 50 ps to spare.
+set hold_setup_margin 0.40
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin $hold_setup_margin
 legalize_changed $cells
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 

@@ -182,6 +182,13 @@ foreach layer {Metal4 Metal5} {
 # Liberty's fanout limit of 8 binds the tree too, so leaves cluster by eight.
 # Buffers every 500 um along the tree's long wires, because each buffer costs
 # about 110 ps at the slow corner against the 2.7 ns insertion limit.
+# Sign-off's extraction of run signoff-2 gave the routed tree nets 1.13 times
+# the capacitance that this estimate had given them (median 1.0 on leaf nets,
+# up to 3 on the long nets over the SRAMs), so the tree is built and balanced
+# on the estimate scaled by that ratio.
+set clock_cap_ratio 1.13
+set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance [expr {$clock_cap_ratio * 1.66454E-04}]
+set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance [expr {$clock_cap_ratio * 8.57431E-05}]
 set_wire_rc -clock -layers {Metal4 Metal5}
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
@@ -236,6 +243,43 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock: $copies buffer copies keep every tree buffer at $max_fanout loads or fewer"
+
+# GATE DRIVE
+# Each gate that feeds tree buffers drives them through a strong buffer beside
+# it. Left to the weak gate, those nets made the gated branches up to 0.6 ns
+# late once routed.
+set gate_drive_master sg13g2_buf_16
+set index 0
+set drives 0
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne $clock_gate_master} continue
+  incr index
+  set output [[$gate findITerm GCLK] getNet]
+  set roots {}
+  foreach iterm [$output getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match "sg13g2_buf_*" [[$inst getMaster] getName]] && [[$inst findITerm X] getNet] ne "NULL"} {
+      lappend roots $iterm
+    }
+  }
+  if {![llength $roots]} continue
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $gate_drive_master] clock_gate_drive_$index]
+  set net [odb::dbNet_create $block clock_gate_drive_net_$index]
+  $net setSigType CLOCK
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $output
+  [$buffer findITerm X] connect $net
+  lassign [$gate getLocation] x y
+  $buffer setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
+  $buffer setPlacementStatus PLACED
+  $buffer setSourceType TIMING
+  incr drives
+}
+puts "clock: $drives clock gates drive their branches through $gate_drive_master"
 
 # DELAY CHAINS
 # Delay of each chain cell at the slow corner with the late derate, as measured
