@@ -245,24 +245,33 @@ foreach inst [$block getInsts] {
 puts "clock: $copies buffer copies keep every tree buffer at $max_fanout loads or fewer"
 
 # GATE DRIVE
-# Each gate that feeds tree buffers drives them through a strong buffer beside
-# it. Left to the weak gate, those nets made the gated branches up to 0.6 ns
-# late once routed.
+# Each gate of a large branch drives its tree roots through a strong buffer
+# beside it. Left to the weak gate, those nets made the bank and upsampler
+# branches up to 0.6 ns late once routed. The histogram's 24-register bins
+# hang on full leaf nets, where the buffer's own delay can't be taken back.
 set gate_drive_master sg13g2_buf_16
+set gate_drive_sinks 32 ;# least registers below a gate that gets one
+proc branch_size {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} { incr count [branch_size $output] }
+    } else {
+      incr count
+    }
+  }
+  return $count
+}
 set index 0
 set drives 0
 foreach gate [$block getInsts] {
   if {[[$gate getMaster] getName] ne $clock_gate_master} continue
   incr index
   set output [[$gate findITerm GCLK] getNet]
-  set roots {}
-  foreach iterm [$output getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match "sg13g2_buf_*" [[$inst getMaster] getName]] && [[$inst findITerm X] getNet] ne "NULL"} {
-      lappend roots $iterm
-    }
-  }
-  if {![llength $roots]} continue
+  if {[branch_size $output] < $gate_drive_sinks} continue
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $gate_drive_master] clock_gate_drive_$index]
   set net [odb::dbNet_create $block clock_gate_drive_net_$index]
   $net setSigType CLOCK
