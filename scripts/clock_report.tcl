@@ -4,6 +4,8 @@ if {![file exists $database]} {
   puts "FAIL database: $database does not exist"
   exit 1
 }
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : ""}]
 set failures 0
 
 proc result {item ok detail} {
@@ -12,9 +14,13 @@ proc result {item ok detail} {
   if {!$ok} { incr failures }
 }
 
-# SLOW CORNER
-define_corners slow
-foreach lib [concat $cell_libs(slow) $macro_libs(slow)] { read_liberty $lib }
+# VIEWS
+if {$corner ni $corners} {
+  puts "FAIL corner: $corner is not one of $corners"
+  exit 1
+}
+define_corners $corner
+foreach lib [concat $cell_libs($corner) $macro_libs($corner)] { read_liberty $lib }
 read_db $database
 set block [ord::get_db_block]
 
@@ -26,19 +32,32 @@ foreach file {constraints/msr_clocks.sdc constraints/msr_func.sdc constraints/ms
 }
 
 # PARASITICS
-# A routed database is extracted with the kit's rules. Before routing the wires
-# are estimated from the placement.
+# Sign-off's own parasitics where a folder of them is given (maximum RC at the
+# slow corner, minimum at the fast one). Otherwise a routed database is
+# extracted with the kit's nominal rules, and wires before routing are
+# estimated from the placement.
+array set spef_name {slow slow_1p08V_125C fast fast_1p32V_m40C}
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL" && ![$net isSpecial]} { set routed 1; break }
 }
-if {$routed} {
+if {$parasitics ne ""} {
+  set spef $parasitics/$spef_name($corner).spef
+  if {![file exists $spef]} {
+    puts "FAIL parasitics: $spef does not exist"
+    exit 1
+  }
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+  read_spef $spef
+  sta::set_path_divider /
+  set source "from $spef"
+} elseif {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
   set spef [file rootname $database]_clock_report.spef
   write_spef $spef
   read_spef $spef
-  set source "extracted"
+  set source "extracted with the nominal rules"
 } else {
   set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
   set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
@@ -49,7 +68,7 @@ if {$routed} {
   estimate_parasitics -placement
   set source "estimated from placement"
 }
-puts "clock report: $database, slow corner, late arrivals with the 5% derate, parasitics $source"
+puts "clock report: $database, $corner corner, late arrivals with the 5% derate, parasitics $source"
 
 # Late arrival of a clock's rising edge at a pin, in ns.
 proc late_arrival {pin clock} {
@@ -102,8 +121,11 @@ foreach clock {clk pclk} {
 }
 
 # SRAM OFFSET
-# Each SRAM clock pin is 0.25 to 0.30 ns ahead of the mean register arrival,
-# and with it the whole spread stays within the skew limit.
+# Each SRAM clock pin is ahead of the mean register arrival by the window that
+# the specification derives for the corner, and with it the whole spread stays
+# within the skew limit.
+array set sram_window {slow {0.15 0.35} fast {0.06 0.35}}
+lassign $sram_window($corner) least most
 set macros 0
 set sram_times {}
 foreach inst [$block getInsts] {
@@ -117,7 +139,7 @@ foreach inst [$block getInsts] {
   }
   lappend sram_times $time
   set lead [expr {$mean_arrival(clk) - $time}]
-  result "SRAM offset" [expr {$lead >= 0.25 && $lead <= 0.30}] [format "%s/A_CLK at %.3f ns, %.3f ns ahead of the mean (0.25 to 0.30)" [string map {\\ {}} $name] $time $lead]
+  result "SRAM offset" [expr {$lead >= $least && $lead <= $most}] [format "%s/A_CLK at %.3f ns, %.3f ns ahead of the mean (%.2f to %.2f)" [string map {\\ {}} $name] $time $lead $least $most]
 }
 set expected [expr {$bank_columns * $bank_rows + 1}]
 result "SRAMs" [expr {$macros == $expected}] "$macros SRAM clock pins judged, $expected expected"
