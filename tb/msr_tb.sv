@@ -1120,6 +1120,161 @@ module msr_tb;
     apb_write(REG_STATUS, 32'h1F, error);
   endtask
 
+  // STATUS CROSSING AFTER rst_n
+  // The trials place each rst_n pulse against the two clocks by the time of their last edges,
+  // so they follow +period_ns.
+  realtime clk_rise;
+  realtime pclk_rise;
+
+  always @(posedge clk) begin
+    clk_rise = $realtime;
+  end
+
+  always @(posedge pclk) begin
+    pclk_rise = $realtime;
+  end
+
+  function automatic realtime next_rise(input realtime after, input realtime last, input real period);
+    realtime edge_time;
+    edge_time = last;
+    while (edge_time <= after) begin
+      edge_time += period;
+    end
+    return edge_time;
+  endfunction
+
+  task automatic pulse_rst_n(input real width);
+    rst_n = 1'b0;
+    #(width);
+    rst_n = 1'b1;
+    rst_release_time = $realtime;
+  endtask
+
+  task automatic clear_status();
+    logic error;
+    apb_write(REG_STATUS, 32'h1F, error);
+    expect_read(REG_STATUS, 32'h0, "STATUS before a reset trial");
+  endtask
+
+  // The request rises at clk edge 18 after release: two synchronizer edges, 15 hold-off clocks
+  // and the request flop. It is taken at the third pclk edge after that, and a read whose setup
+  // phase ends at edge n sees PIXEL_RESET only for n >= 4.
+  task automatic read_pixel_reset(input int capture, input logic expected, input string what);
+    logic [31:0] data;
+    @(posedge pclk);
+    repeat (capture - 3) begin
+      @(posedge pclk);
+    end
+    apb_read(REG_STATUS, data);
+    if (data[4] !== expected) begin
+      fail($sformatf("%s: STATUS.PIXEL_RESET reads %b at pclk edge %0d after rst_n clk edge 18, expected %b", what,
+                     data[4], capture, expected));
+    end
+  endtask
+
+  // Cut-off trial: the first pulse's snapshot request is taken by the pclk side, and a pulse
+  // shorter than a clk period cuts it off before the acknowledge reaches the clk side. The first
+  // pulse is placed so that clk edge 3 after the second falls less than 20 - 2 * period_ns after
+  // a pclk edge. A request that rose there would then be answered by the old acknowledge before
+  // the pclk side could see it.
+  task automatic cutoff_trial();
+    realtime request_edge;
+    realtime take_edge;
+    realtime following;
+    real     gap;
+    int      tries;
+    gap = PCLK_PERIOD - 2.0 * period_ns;
+    tries = 0;
+    forever begin
+      @(posedge clk);
+      #1;
+      request_edge = clk_rise + 18.0 * period_ns;
+      take_edge = next_rise(request_edge, pclk_rise, PCLK_PERIOD) + 2.0 * PCLK_PERIOD;
+      following = next_rise(take_edge, clk_rise, period_ns);
+      if (following - take_edge > gap + 0.3 && following - take_edge < 2.0 * gap - 0.3) begin
+        break;
+      end
+      tries++;
+      if (tries > 2000) begin
+        fail("no clock phase found for the cut-off trial");
+        return;
+      end
+    end
+    pulse_rst_n(3.0);
+    repeat (18) begin
+      @(posedge clk);
+    end
+    repeat (3) begin
+      @(posedge pclk);
+    end
+    if ($realtime - take_edge > 0.01 || take_edge - $realtime > 0.01) begin
+      fail($sformatf("cut-off trial lost its place: take edge at %0.3f ns, planned %0.3f ns", $realtime, take_edge));
+    end
+    #0.5;
+    pulse_rst_n(1.5);
+    fork
+      begin
+        logic error;
+        apb_write(REG_STATUS, 32'h1F, error);
+      end
+      begin
+        repeat (18) begin
+          @(posedge clk);
+        end
+      end
+    join
+    read_pixel_reset(3, 1'b0, "cut-off trial");
+    repeat (4) begin
+      @(posedge pclk);
+    end
+    expect_read(REG_STATUS, 32'h10, "STATUS after rst_n cut off a snapshot request");
+  endtask
+
+  // Release trials: a 3 ns pulse between two clk edges, placed so that a pclk edge falls between
+  // clk edges 17 and 18 after release (early side) or between 18 and 19 (late side).
+  task automatic release_trial(input bit late_side);
+    realtime request_edge;
+    realtime sample_edge;
+    int tries;
+    tries = 0;
+    forever begin
+      @(posedge clk);
+      #1;
+      request_edge = clk_rise + (late_side ? 18.0 : 17.0) * period_ns;
+      sample_edge = next_rise(request_edge, pclk_rise, PCLK_PERIOD);
+      if (sample_edge - request_edge > 0.5 && sample_edge - request_edge < period_ns - 0.5) begin
+        break;
+      end
+      tries++;
+      if (tries > 2000) begin
+        fail("no clock phase found for the release trial");
+        return;
+      end
+    end
+    pulse_rst_n(3.0);
+    repeat (18) begin
+      @(posedge clk);
+    end
+    if (late_side) begin
+      read_pixel_reset(4, 1'b1, "release trial, late side");
+    end else begin
+      read_pixel_reset(3, 1'b0, "release trial, early side");
+      expect_read(REG_STATUS, 32'h10, "STATUS after the early-side release trial");
+    end
+  endtask
+
+  task automatic status_reset_trials();
+    clear_status();
+    cutoff_trial();
+    clear_status();
+    release_trial(0);
+    clear_status();
+    release_trial(1);
+    repeat (40) begin
+      @(posedge pclk);
+    end
+  endtask
+
   initial begin : control
     int next_action;
     int frame_of_action;
@@ -1151,6 +1306,9 @@ module msr_tb;
       powerup_checks();
     end else begin
       expect_read(REG_ID, ID_VALUE, "ID");
+    end
+    if (test_name == "pixel_reset") begin
+      status_reset_trials();
     end
     next_action = 0;
     for (int frame = -1; frame < frame_count; frame++) begin
