@@ -36,8 +36,10 @@ The sign-off bench runs each entry below once, with the pixel clock at 8.680 ns 
 | commits        | two commits in one frame with a BUSY poll, illegal sizes, | 7                  |
 |                | ENABLE off and on                                         |                    |
 +----------------+-----------------------------------------------------------+--------------------+
-| pixel_reset    | rst_n alone in mid-traffic at 64 x 32, a tuser in the     | 9, 13              |
-|                | first cycle after release, reload with the sensor off     |                    |
+| pixel_reset    | rst_n alone in mid-traffic at 64 x 32, a tuser in the     | 9, 13, resets      |
+|                | first cycle after release, reload with the sensor off;    |                    |
+|                | before the video, three rst_n trials against the status   |                    |
+|                | crossing (below)                                          |                    |
 +----------------+-----------------------------------------------------------+--------------------+
 | presetn        | presetn alone in mid-traffic, an access in the first      | resets             |
 |                | cycle after release                                       |                    |
@@ -61,16 +63,111 @@ The plan cases are the rows of the design review table. The full-size test (test
 enhanced frame against the model. It is not one of the sign-off runs because it takes about five
 minutes.
 
+Reset trials of the status crossing
+-----------------------------------
+
+The pixel_reset run starts with three rst_n pulses before any video, each with STATUS cleared
+first. They rest on two rules of the specification: the clk-side reset is released through a
+two-flop synchronizer, and the first snapshot request after rst_n waits 15 clocks after that
+release. The request flop therefore rises at the 18th rising clk edge after rst_n rises. The pclk
+side takes the request at the third pclk edge after that (two synchronizer edges, then the take),
+and a STATUS read whose setup phase ends at pclk edge n after clk edge 18 shows PIXEL_RESET only
+for n of 4 or more. The bench places every pulse from the times of the last clk and pclk edges, so
+the trials follow +period_ns.
+
++------------+------------------------------------------------------+------------------------------+
+| Trial      | Pulses                                               | Checks                       |
++============+======================================================+==============================+
+| cut-off    | A 3 ns pulse. Its PIXEL_RESET request is cut off     | PIXEL_RESET clear at pclk    |
+|            | 0.5 ns after the pclk side takes it, before the      | edge 3 after the second      |
+|            | acknowledge reaches the clk side, by a 1.5 ns pulse  | pulse, STATUS reads 0x10     |
+|            | with no clk edge inside. The first pulse is placed   | later (its snapshot is not   |
+|            | so that clk edge 3 after the second falls less than  | lost)                        |
+|            | 20 - 2 x 8.68 = 2.64 ns after a pclk edge, where a   |                              |
+|            | request that did not wait would be answered by the   |                              |
+|            | old acknowledge. STATUS is cleared in between.       |                              |
++------------+------------------------------------------------------+------------------------------+
+| early side | 3 ns between two clk edges, with a pclk edge between | PIXEL_RESET clear at pclk    |
+|            | clk edges 17 and 18 after release                    | edge 3, STATUS reads 0x10    |
+|            |                                                      | later                        |
++------------+------------------------------------------------------+------------------------------+
+| late side  | 3 ns between two clk edges, with a pclk edge between | PIXEL_RESET set at pclk      |
+|            | clk edges 18 and 19 after release                    | edge 4                       |
++------------+------------------------------------------------------+------------------------------+
+
+A release one clk edge early moves the request to clk edge 17, and in the early-side trial that is
+one pclk edge earlier. A release one edge late shows in the late-side trial in the same way. Neither
+pulse spans a clk edge, so only the asynchronous clear can reset the synchronizer's first stage,
+and the early-side trial also checks that an assertion clears both stages at once. A shorter or
+missing hold-off brings PIXEL_RESET several pclk edges early in the cut-off and early-side trials.
+
+Each check was seen to fail on a copy of the design changed by hand (not committed), with the bench
+built as the sign-off command builds it and the pixel_reset run:
+
++-------------------------------------+----------------------------------------------------------+
+| Change in the copy                  | First failing message                                    |
++=====================================+==========================================================+
+| hold-off count with bit 0 of        | cut-off trial: STATUS.PIXEL_RESET reads 1 at pclk edge 3 |
+| ``holdoff - 1`` held at 0 (mutant   | after rst_n clk edge 18, expected 0 (and the same in the |
+| 13)                                 | early-side trial)                                        |
++-------------------------------------+----------------------------------------------------------+
+| ``holdoff == 0`` held at 1 in the   | the same two messages                                    |
+| start condition (mutant 99)         |                                                          |
++-------------------------------------+----------------------------------------------------------+
+| first stage of u_clk_reset_sync     | release trial, early side: STATUS.PIXEL_RESET reads 1 at |
+| without reset (mutant 15)           | pclk edge 3 after rst_n clk edge 18, expected 0          |
++-------------------------------------+----------------------------------------------------------+
+| rst_n leaves PIXEL_RESET out of the | STATUS after rst_n cut off a snapshot request reads      |
+| pending events                      | 00000000, expected 00000010 (and the early-side and      |
+|                                     | late-side checks)                                        |
++-------------------------------------+----------------------------------------------------------+
+| three-flop reset synchronizers      | release trial, late side: STATUS.PIXEL_RESET reads 0 at  |
+|                                     | pclk edge 4 after rst_n clk edge 18, expected 1          |
++-------------------------------------+----------------------------------------------------------+
+| writes to STATUS ignored            | STATUS before a reset trial reads 00000010, expected     |
+|                                     | 00000000                                                 |
++-------------------------------------+----------------------------------------------------------+
+
+The unchanged copy passes the same run. The sign-off command's own mutants 13, 15 and 99 are caught
+by the pixel_reset run (run mut-4).
+
+Note that no mutant produced the outcome that the hold-off exists for, a lost PIXEL_RESET snapshot.
+With mutant 99 the first pulse's own request does not wait either, so nothing is in flight when the
+second pulse comes. With mutant 13 the first request is early as well. Even where a request is cut
+off just after its take, as in the RTL's trial, the old acknowledge leaves the clk side at clk edge
+9 after the second pulse (about 80 ns after the cut-off), and the shortened count of 8 ends at edge
+10. At the specified clock periods the shorter count therefore loses nothing. Both mutants are
+caught by the early PIXEL_RESET alone.
+
 Results
 -------
 
-- All twelve runs pass on the RTL in about 26 s (run bench-s2 of the run table). The workload gives
-  pixels_per_clock = 1.0.
-- Coverage of lines and branches passes the 90% bars (run covmut-2).
-- Mutants: 26 or more of 30 over all modules and 14 or more of 20 in control logic are caught (run
-  mut-3). The survivors are listed below.
+- All twelve runs pass on the RTL (run bench-s3 of the run table). The bench check takes 24 s with
+  its build, and the runs take 14.7 s together. The workload gives pixels_per_clock = 1.0.
+- Coverage passes the 90% bars (run mut-4):
+
+  +----------+-------------------+---------+
+  | Measure  | Covered           | Share   |
+  +==========+===================+=========+
+  | Lines    | 946 of 963        | 98.2%   |
+  +----------+-------------------+---------+
+  | Branches | 343 of 358        | 95.8%   |
+  +----------+-------------------+---------+
+
+- Mutants (run mut-4, the same draw as run mut-3):
+
+  +-------------------+-------+-------------+-------------+
+  | Draw              | Bar   | mut-3       | mut-4       |
+  +===================+=======+=============+=============+
+  | All modules       | 26/30 | 26 of 30    | 28 of 30    |
+  +-------------------+-------+-------------+-------------+
+  | Control logic     | 14/20 | 19 of 20    | 20 of 20    |
+  +-------------------+-------+-------------+-------------+
+
+  The two survivors are listed below.
 - The bench passes on the synthesized and the placed netlists from three random starts and from all
-  ones (gatesim, run gate-1). The placed netlist is proved equal to the synthesized one in functional
+  ones (gatesim, run gate-1). Run gate-1 predates the reset trials in pixel_reset, and gatesim has
+  not been run with them. The placed netlist is proved equal to the synthesized one in functional
   mode (run equiv-1) and matches the RTL (run rtl-2).
 - The model's own tests (28) pass, among them the schedule check for SECTIONS 2, 3 and 4 and a
   test that expects Lw = 17 to be reported as a collision.
@@ -80,17 +177,46 @@ Results
 Known weaknesses
 ----------------
 
-These mutants survive the bench. Each was read and none is fixed by a design change.
+Two mutants survive the bench (run mut-4). Both change only the SRAM inputs and the bank read
+registers. The specification's
+rules for them (the upsampler's priority on its own bank, and a stream error keeping the pixel path
+off the banks) are stated at the bank pins, which the bench can't see, because it drives and reads
+the ports alone. The bank ports' own assertions are left out of the mutant runs. We ran all twelve
+runs on a copy with each mutant applied by hand, with those assertions in: all pass and no
+assertion fires. The reasoning below is why no port or register changes.
 
-- The bank ports' decimator write waits whenever the upsampler reads any bank, not only its own.
-  The wait stays within the 3-clock bound, so no output changes.
-- The upsampler keeps reading after a stream error. The engine and decimator are stopped then and
-  the output is passed through, so no output changes.
-- Two faults in the status crossing's 15-clock hold-off after rst_n (a shorter count, or none).
-  They only matter when a short rst_n cuts off a request in flight, which the bench does not time
-  precisely enough to hit.
-- The first stage of the pixel-side reset synchronizer without its reset. Release then comes one
-  clock early, which no port shows because the reload follows.
+Mutant 1 (msr_bank_ports, ``upsampler_hit`` true for every bank while the upsampler reads):
+
+- While the engine is idle, every bank is read when the upsampler reads. The two banks that the
+  upsampler asked for get the same address and enable as before, and ``upsampler_select`` picks only
+  those two, so the upsampler's data is unchanged.
+- The other banks' read registers take extra words. The engine's lane inputs come from the bank
+  read registers, and in a run the word of every valid slot was captured by the engine's own read
+  of that slot. An extra read from the last idle clock is captured before the engine's first read
+  can be. Invalid slots (padding rows after the last node of a column pair, draining between passes,
+  the missing partner of an odd last row or column) feed garbage only into a state whose results are
+  never written, and every pair starts at position 0 with a first node, which sets the section
+  state to its input.
+- The held decimator write waits whenever the upsampler reads, not only when it reads the held
+  bank. The upsampler reads in bursts of at most two clocks (fetch ahead at pixel 32k + 24, two
+  reads at the clamp, two after an engine run), at least 8 clocks apart, so the wait stays within
+  two clocks as before. The holding register keeps bank, address and data until the next node write,
+  at least 32 clocks later, so the same word goes to the same address. The write carries only L
+  under its mask, which the upsampler never reads, and the engine starts from ``dec_done``, which
+  already allows for the longest wait. Bank contents are therefore the same when the engine reads
+  them.
+
+Mutant 9 (msr_upsampler, ``upsampler_read`` not masked by ``frame_abort``):
+
+- It differs only in the clock after a line error or extra line, when a fetch was already requested.
+  ``tag_valid`` keeps its own mask in the netlist (the mutant changes only the ``upsampler_read``
+  flop's input), so the returned words never reach the column, ahead or next registers, whose clock
+  gates follow ``tag_valid``.
+- The extra read can delay a held node write by one clock, within the same two-clock bound, and the
+  read and write never meet on one bank, because ``hold_dispatch`` excludes a bank being read. After
+  the abort the frame's node values are not used: ``dec_wait`` is cleared, so no engine run follows,
+  and the next good frame writes every node before the next run.
+- The extra word lands in a bank read register, which matters only as under mutant 1.
 
 Own checks
 ----------

@@ -108,6 +108,11 @@ Checks of the sign-off command on the sources:
 | mut-3       | 473f23e | mutants pass with the spread scene (26 or more of 30, and of control   |
 |             |         | 20), five survivors listed in the verification notes                   |
 +-------------+---------+------------------------------------------------------------------------+
+| bench-s3    | face8ed | bench passes with the rst_n trials in pixel_reset; 12 runs in 14.7 s   |
++-------------+---------+------------------------------------------------------------------------+
+| mut-4       | face8ed | coverage passes (lines 98.2%, branches 95.8%); mutants 28 of 30 and    |
+|             |         | 20 of 20 on the same draw, survivors 1 and 9 in the verification notes |
++-------------+---------+------------------------------------------------------------------------+
 | early-1     | 1cf94a6 | early run on place-p2: lock, sdc, constrained and exceptions pass      |
 +-------------+---------+------------------------------------------------------------------------+
 | ci-1        | 18407c6 | .ci/run in a clean clone with an empty HOME: exit 0 in about 17 min    |
