@@ -84,7 +84,7 @@ clean-design:
 # sign-off run on the placed database, and the four-state reset simulation.
 SIGNOFF_CORES ?= 8
 
-.PHONY: test model-test function early fourstate fourstate-netlist scan-sim fullframe own-checks signoff
+.PHONY: test model-test function early fourstate fourstate-netlist scan-sim fullframe own-checks picture signoff
 
 test: model-test function ci-flow early fourstate
 
@@ -110,16 +110,31 @@ fullframe:
 	BUILD=build/fullframe tests/run_fullframe.sh
 
 # OWN CHECKS ON THE ROUTED DATABASE
-# The floorplan targets on the placed database, the clock report and the slack at
-# the 120 MHz period on the routed one.
+# The floorplan targets on the placed database, the clock report at the slow and
+# fast corners on sign-off's own parasitics, and the slack at the 120 MHz period
+# on the routed one. The parasitics come from the last sign-off run of the
+# database (SIGNOFF_PARASITICS).
+SIGNOFF_PARASITICS ?= build/signoff/msr/parasitics
+
 own-checks: finish
 	@mkdir -p build/owncheck
 	@status=0; \
-	for check in check_floorplan clock_report slack_at_period; do \
-	  CHECK_DB=$(BUILD)/$$([ $$check = check_floorplan ] && echo 3_place || echo 6_final).odb $(OPENROAD) scripts/$$check.tcl > build/owncheck/$$check.txt 2>&1 || status=1; \
-	  grep -E "^(PASS|FAIL|INFO)|^slack at|^clock report" build/owncheck/$$check.txt; \
+	CHECK_DB=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl > build/owncheck/check_floorplan.txt 2>&1 || status=1; \
+	for corner in slow fast; do \
+	  CHECK_DB=$(BUILD)/6_final.odb CORNER=$$corner PARASITICS=$(SIGNOFF_PARASITICS) $(OPENROAD) scripts/clock_report.tcl > build/owncheck/clock_report_$$corner.txt 2>&1 || status=1; \
+	done; \
+	CHECK_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/slack_at_period.tcl > build/owncheck/slack_at_period.txt 2>&1 || status=1; \
+	for report in check_floorplan clock_report_slow clock_report_fast slack_at_period; do \
+	  grep -E "^(PASS|FAIL|INFO)|^slack at|^clock report" build/owncheck/$$report.txt; \
 	done; \
 	exit $$status
+
+# LAYOUT PICTURE
+# The routed database drawn by unit over a dimmed supply grid. runs/final.png
+# is a copy of it.
+picture: finish
+	CHECK_DB=$(BUILD)/6_final.odb SHAPES=$(BUILD)/picture_shapes.txt $(OPENROAD) scripts/layout_picture.tcl
+	klayout -zz -r scripts/layout_picture.py -rd shapes=$(BUILD)/picture_shapes.txt -rd image=$(BUILD)/reports/layout.png
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, then the command and the project's own scripts. The own

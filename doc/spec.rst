@@ -94,8 +94,13 @@ output along the pass:
 4. columns, anticausal: from r = NR-1 to 0.
 
 SECTIONS is a parameter of msr, from 2 to 4. The first synthesis gave 48,628 logic cells at SECTIONS = 3
-and about 1,330 cells per section, so SECTIONS = 2 lands nearest the planned 33,000 cells (see the sizing
-run record). Lw is then 7.
+and about 1,330 cells per section, so SECTIONS = 2 lands nearest the requirement's estimate of about
+33,000 cells (see the sizing run record). Lw is then 7. The planned size of the block is therefore
+44,692 logic cells at SECTIONS = 2, the low end of its range (run synth-s2). The estimate left out
+three things: the twelve recursion sections of the three lanes, each a 12 by 24 bit carry-save
+multiply and add mapped for 8.333 ns, the 64-bin histogram with its own clock gates, and the 256
+read registers and address registers of each bank channel. Scan, the clock tree and repair bring
+the routed block to about 58,000 cells, within the specification's ceiling of 66,000.
 
 Upsampler
 ~~~~~~~~~
@@ -310,7 +315,7 @@ the held snapshot register.
 Floorplan
 ---------
 
-The outline is a 1.6:1 rectangle at 52% utilization. The eight 512x64 macros (784.48 x 191.34 um,
+The outline is a 1.6:1 rectangle at 52% utilization, within 1 point on the placed database. The eight 512x64 macros (784.48 x 191.34 um,
 pins on one long edge) take 1.20 mm2 and the 256x32 macro 0.05 mm2, 1,250,308 um2 together. The
 synthesized standard cells take 676,488 um2 at SECTIONS = 2. Scan flops, the clock tree and repair add
 about 30%, so the core is sized for 676,488 x 1.30 + 1,250,308 = 2,129,742 um2 at 52%, 4,095,658 um2.
@@ -385,19 +390,65 @@ its own small tree near the APB pins.
 The 83 clock gates (sg13g2_slgcp_1) have a weak output, so each is moved to the centre of its
 registers before the tree is built. Left beside its enable logic, the engine's gate drove 700 um of
 wire and took 0.6 ns, and the tree builder padded every other branch up to it. After the tree, each
-gated branch is brought within 0.06 ns of the ungated registers' mean by a short delay chain at its
-gate, and a branch that is late is fed one buffer higher up. Each SRAM clock pin then gets a strong
-buffer at an early tree net and a chain sized in 20 ps steps from the measured delays of
-sg13g2_dlygate4sd1_1, sg13g2_buf_4 and sg13g2_buf_2, aimed at 0.275 ns ahead of the mean register
-arrival with 15 ps of tolerance, so that legalization and routing keep it inside 0.25 to 0.30 ns.
+gate with 32 or more registers below it (the eight bank capture gates, the upsampler's three, the
+engine's, the statistics result gate and three more) drives its tree roots through a sg13g2_buf_16
+placed beside it. The routed nets from those gates carried up to three times their estimated
+capacitance over the SRAMs, and the weak gates then took 0.40 to 0.72 ns. The histogram's 64 bins of
+24 registers hang on full leaf nets, where the buffer's own 0.1 ns can't be taken back higher up, so
+they keep the bare gate.
 
-Routing lengthens the branch nets by more than an estimate can tell. On extracted parasitics the
-nets into and out of the bank capture gates carried up to three times their estimated capacitance,
-and those branches came 0.25 to 0.62 ns late. The tree is therefore trimmed again on the routed
-database, from the sign-off command's own parasitics at the slow corner. A gate whose delay exceeds
-0.30 ns gets a sg13g2_buf_16 beside it that takes over its loads, and the chains in front of the
-gates and the SRAM clock pins are resized from the measured error, with extraction and incremental
-routing between rounds (runs/route_eco.rst).
+Each gated branch is then brought within 0.06 ns of the ungated registers' mean by a short delay
+chain at its gate, and a branch that is late is fed one buffer higher up. Each SRAM clock pin gets a
+strong buffer at an early tree net and a chain sized in 20 ps steps from the measured delays of
+sg13g2_dlygate4sd1_1, sg13g2_buf_4 and sg13g2_buf_2, aimed at 0.275 ns ahead of the mean register
+arrival with 15 ps of tolerance.
+
+The tree is built and balanced on the placement estimate with the clock wires' capacitance scaled by
+1.13. That is the ratio of sign-off's extracted capacitance (slow corner, maximum RC) to the tree
+stage's estimate, summed over the 1,594 tree nets of run signoff-2. The median ratio was 1.0 on leaf
+nets and 1.2 on branch nets, and the long nets over the SRAMs reached 3, which the gate buffers now
+drive. Clock nets are routed on Metal4 and Metal5, as the estimate assumes, apart from the pin
+access at the registers.
+
+Routing still moves some arrivals by more than the estimate can tell, so the tree is trimmed once on
+the routed database, from the sign-off command's own parasitics at the slow corner. A gate whose
+delay exceeds 0.30 ns gets its buffer there, and the chains in front of the gates and the SRAM clock
+pins are resized from the measured error (runs/route_eco.rst). A second trim round in the same
+session crashed the incremental global router (signal 11). The same round, run in a fresh session
+on the saved round-1 database with the same parasitics, completed (run crash-1), so the crash needs
+the router state that the first round leaves behind. The stage therefore trims once and repairs
+in the second round.
+
+SRAM clock window
+~~~~~~~~~~~~~~~~~
+
+An SRAM clock pin that leads the mean register arrival by d gives the read paths d more setup and d
+less hold, and the paths into the SRAM d less setup and d more hold. On the routed database of run
+signoff-2, timed at 8.333 ns with sign-off's parasitics (run sram-window-1), these were the worst
+slacks over the nine SRAMs:
+
++---------------------------+---------------+---------------+
+| Path                      | Slow corner   | Fast corner   |
++===========================+===============+===============+
+| Lead                      | 0.200-0.478 ns| 0.078-0.206 ns|
++---------------------------+---------------+---------------+
+| Read, setup               | 1.069 ns      | 5.497 ns      |
++---------------------------+---------------+---------------+
+| Read, hold                | 4.643 ns      | 1.669 ns      |
++---------------------------+---------------+---------------+
+| Into the SRAM, setup      | 3.037 ns      | 6.042 ns      |
++---------------------------+---------------+---------------+
+| Into the SRAM, hold       | 0.222 ns      | 0.072 ns      |
++---------------------------+---------------+---------------+
+
+The read and write paths leave the lead free over more than 1 ns either way. Hold at the SRAM inputs
+is met by hold buffers in the channels, and each 0.1 ns of lead lost adds 0.1 ns to the about
+1.05 ns of buffering that the channels were sized for. The upper bound comes from the skew limit:
+with every register within 0.25 ns of the mean, all clk sinks stay within 0.6 ns only for a lead of
+0.35 ns or less. The lower bound keeps the extra hold buffering under about a tenth of the channel's
+budget, 0.15 ns at the slow corner. The chains scale to 0.4 to 0.6 of their slow delay at the fast
+corner, so the bound there is 0.06 ns. The window is therefore 0.15 to 0.35 ns at the slow corner
+and 0.06 to 0.35 ns at the fast corner, and scripts/clock_report.tcl holds each corner to its own.
 
 Timing plan
 -----------
@@ -410,8 +461,16 @@ Timing plan
   The add of y is folded into the multiplier's carry-save tree, so the loop holds one subtract, one
   tree and one carry-propagate adder.
 - The bank read is the other critical path. At the slow corner the 512x64 macro gives read data 6.4 to
-  6.7 ns after its clock, so the SRAM clock pins are clocked 0.25 to 0.30 ns ahead of the mean register
-  arrival and every register stays within 0.25 ns of that mean, for a spread under the 0.6 ns skew
-  limit.
+  6.7 ns after its clock, so the SRAM clock pins are clocked ahead of the mean register arrival by the
+  window derived above, and every register stays within 0.25 ns of that mean, for a spread under the
+  0.6 ns skew limit.
+- Hold is repaired with 80 ps of margin after the tree, 30 ps after routing and 50 ps at every corner
+  in the ECO on the routed database, timed on sign-off's parasitics. The 120 MHz rounds start from
+  that database. A round resizes cells on setup paths, which also speeds up the hold paths through
+  them, and reroutes the nets that change. The clock round of run eco-1 alone moved the worst hold
+  at the fast corner by 7 ps. The rounds therefore keep 50 ps, and each round repairs hold again
+  with that margin.
+- Hold buffers may take setup slack only down to 0.40 ns at 8.680 ns, which is 0.347 ns for the
+  shorter period and 50 ps to spare, so the closing database keeps positive setup at 8.333 ns.
 - Every port is registered at the pin. APB reads return data from a register one cycle after the
   address phase.

@@ -27,8 +27,9 @@ proc um {value} {
 }
 
 # UTILIZATION
-# The target holds for the finished block. Before the tree and repair the
-# placed figure must lie between 5 points below it and 1 point above it.
+# The specification states 52% within 1 point, measured on the placed
+# database.
+set utilization_tolerance 1.0
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -40,8 +41,8 @@ foreach inst [$block getInsts] {
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
 set target [expr {100 * $core_utilization}]
-result utilization [expr {$utilization >= $target - 5.0 && $utilization <= $target + 1.0}] \
-  [format "%.1f%% of the core, target %.0f%% (-5/+1 points at placement)" $utilization $target]
+result utilization [expr {abs($utilization - $target) <= $utilization_tolerance}] \
+  [format "%.1f%% of the core, target %.0f%% within %.0f point" $utilization $target $utilization_tolerance]
 
 set width [um [$die dx]]
 set height [um [$die dy]]

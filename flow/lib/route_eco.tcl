@@ -54,8 +54,10 @@ proc hold_met {} {
 # trimmed first, and hold is repaired only in a round that leaves the clock
 # as it is, because the changed clock nets carry no parasitics until the next
 # extraction. Slew, capacitance and fanout are repaired in every round. A
-# second trim round crashed the incremental global router (signal 11 after
-# legalization, with five gate chains taken out), so the clock is trimmed once.
+# second trim round in the same session crashed the incremental global router
+# (signal 11 after legalization, with five gate chains taken out), while the
+# same round from the saved round-1 database in a fresh session completed, so
+# the clock is trimmed once.
 set eco_rounds 2
 set eco_hold_margin 0.05
 set eco_setup_margin 0.40
