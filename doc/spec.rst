@@ -424,7 +424,7 @@ SRAM clock window
 
 An SRAM clock pin that leads the mean register arrival by d gives the read paths d more setup and d
 less hold, and the paths into the SRAM d less setup and d more hold. On the routed database of run
-signoff-2, timed at 8.333 ns with sign-off's parasitics (run sram-window-1), these were the worst
+signoff-2, timed at 8.333 ns with sign-off's parasitics (run sram-win-1), these were the worst
 slacks over the nine SRAMs:
 
 +---------------------------+---------------+---------------+

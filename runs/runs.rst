@@ -108,9 +108,9 @@ Checks of the sign-off command on the sources:
 | mut-3       | 473f23e | mutants pass with the spread scene (26 or more of 30, and of control   |
 |             |         | 20), five survivors listed in the verification notes                   |
 +-------------+---------+------------------------------------------------------------------------+
-| bench-s3    | face8ed | bench passes with the rst_n trials in pixel_reset; 12 runs in 14.7 s   |
+| bench-s3    | 74dc89c | bench passes with the rst_n trials in pixel_reset; 12 runs in 14.7 s   |
 +-------------+---------+------------------------------------------------------------------------+
-| mut-4       | face8ed | coverage passes (lines 98.2%, branches 95.8%); mutants 28 of 30 and    |
+| mut-4       | 74dc89c | coverage passes (lines 98.2%, branches 95.8%); mutants 28 of 30 and    |
 |             |         | 20 of 20 on the same draw, survivors 1 and 9 in the verification notes |
 +-------------+---------+------------------------------------------------------------------------+
 | early-1     | 1cf94a6 | early run on place-p2: lock, sdc, constrained and exceptions pass      |
@@ -133,6 +133,25 @@ Checks of the sign-off command on the sources:
 | rtl-2       | ae86694 | rtl passes on the floorplan netlist once P1 and P99 are held in 16     |
 |             |         | flops each (the RTL comparison's random runs rest on 17 of 22,206      |
 |             |         | points)                                                                |
++-------------+---------+------------------------------------------------------------------------+
+| gate-2      | 02245ac | gatesim passes with the rst_n trials on the synthesized netlist and on |
+|             |         | the signoff-2 database's netlist, 24 of 24 items in 942 s              |
++-------------+---------+------------------------------------------------------------------------+
+| clock-s2    | 02245ac | clock report on the signoff-2 database with sign-off's parasitics:     |
+|             |         | insertion 2.481 ns slow, 1.143 ns fast; registers -0.223 to +0.407 ns  |
+|             |         | (slow) and -0.108 to +0.267 ns (fast) of the mean; all clk sinks over  |
+|             |         | 0.886 ns (slow); bank 5 leads by 0.478 ns (slow)                       |
++-------------+---------+------------------------------------------------------------------------+
+| sram-win-1  | 02245ac | scripts/sram_window.tcl on the signoff-2 database at 8.333 ns with     |
+|             |         | sign-off's parasitics: read setup 1.069 ns (slow), SRAM input hold     |
+|             |         | 0.072 ns (fast) at the worst SRAM; the spec's window comes from it     |
++-------------+---------+------------------------------------------------------------------------+
+| crash-1     | 02245ac | trim round 2 with repair_design and global_route -end_incremental in a |
+|             |         | fresh session on the saved 5_3_eco_round1.odb and its sign-off         |
+|             |         | parasitics: 11 clock changes, no crash                                 |
++-------------+---------+------------------------------------------------------------------------+
+| fp-bad-1    | 02245ac | floorplan check with the target set to 53% in a scratch copy of the    |
+|             |         | block's settings: utilization fails (51.5% against 53% within 1 point) |
 +-------------+---------+------------------------------------------------------------------------+
 
 The records beside this table describe the runs: the section trial, the sizing from the first
