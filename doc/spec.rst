@@ -390,9 +390,9 @@ its own small tree near the APB pins.
 The 83 clock gates (sg13g2_slgcp_1) have a weak output, so each is moved to the centre of its
 registers before the tree is built. Left beside its enable logic, the engine's gate drove 700 um of
 wire and took 0.6 ns, and the tree builder padded every other branch up to it. After the tree, each
-gate with 32 or more registers below it (the eight bank capture gates, the upsampler's three, the
-engine's, the statistics result gate and three more) drives its tree roots through a sg13g2_buf_16
-placed beside it. The routed nets from those gates carried up to three times their estimated
+gate with 32 or more registers below it drives its tree roots through a sg13g2_buf_16 placed beside
+it. These are 16 gates: the eight bank capture gates, the upsampler's six, the engine's and the
+statistics result gate. The routed nets from those gates carried up to three times their estimated
 capacitance over the SRAMs, and the weak gates then took 0.40 to 0.72 ns. The histogram's 64 bins of
 24 registers hang on full leaf nets, where the buffer's own 0.1 ns can't be taken back higher up, so
 they keep the bare gate.
