@@ -77,6 +77,7 @@ clean-design:
 
 # BACK END
 -include flow/backend.mk
+-include eco/eco.mk
 
 # TESTS
 # make test is what CI runs: the model's tests, the lock, design, bench, coverage and
