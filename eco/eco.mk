@@ -7,17 +7,17 @@ BASE_DB ?= build/$(DESIGN)/6_final.odb
 ECO_PERIOD ?= 8.333
 ECO_CONFIG ?= signoff/msr_eco120.toml
 ECO_CORES ?= 4
-ECO_LAST_ROUND ?= 1
+ECO_LAST_ROUND ?= 2
 
 ECO_COMMON := $(BACKEND_COMMON) $(FLOW_LIB)/reroute.tcl eco/eco_lib.tcl $(ECO_CONFIG)
 ECO_SIGNOFF := signoff run $(ECO_CONFIG) -D base=$(BASE_DB) -j $(ECO_CORES)
 
 export ECO_PERIOD
 
-.PHONY: eco120 eco120-start eco120-round1 eco120-finish eco120-check eco120-check-fault eco120-signoff-round1 eco120-own-checks eco120-signoff
+.PHONY: eco120 eco120-start eco120-round1 eco120-round2 eco120-signoff-round2 eco120-finish eco120-check eco120-check-fault eco120-signoff-round1 eco120-own-checks eco120-signoff
 
 # Every ECO target works in its own folder, so the stage macro's BUILD is that folder.
-eco120 eco120-start eco120-round1 eco120-finish: BUILD = $(ECO_BUILD)
+eco120 eco120-start eco120-round1 eco120-round2 eco120-finish: BUILD = $(ECO_BUILD)
 
 eco120: eco120-finish
 
@@ -27,6 +27,9 @@ eco120-start:
 
 eco120-round1: eco120-start
 	$(call stage,round1.odb,$(ECO_BUILD)/round0.odb $(ECO_COMMON) eco/round1.tcl,$(OPENROAD) eco/round1.tcl)
+
+eco120-round2: eco120-round1
+	$(call stage,round2.odb,$(ECO_BUILD)/round1.odb $(ECO_COMMON) eco/round2.tcl,$(OPENROAD) eco/round2.tcl)
 
 eco120-finish: eco120-round$(ECO_LAST_ROUND)
 	$(call stage,5_3_eco.odb,$(ECO_BUILD)/round$(ECO_LAST_ROUND).odb,cp $(ECO_BUILD)/round$(ECO_LAST_ROUND).odb $(ECO_BUILD)/5_3_eco.odb)
@@ -55,6 +58,9 @@ eco120-check-fault:
 
 eco120-signoff-round1:
 	$(ECO_SIGNOFF) --only equiv,frozen,slack,electrical -D database=$(ECO_BUILD)/round1 --out build/signoff/msr_eco120_round1
+
+eco120-signoff-round2:
+	$(ECO_SIGNOFF) --only equiv,frozen,slack,electrical -D database=$(ECO_BUILD)/round2 --out build/signoff/msr_eco120_round2
 
 # The project's own scripts on the ECO database.
 eco120-own-checks: eco120
