@@ -76,6 +76,14 @@ clock tree. Area is standard-cell area without the 1,250,308 um2 of SRAM.
 |             |         | round, then     | (s.o.)  |         | (s.o.)  |          |      |           |
 |             |         | hold and slew   |         |         |         |          |      |           |
 +-------------+---------+-----------------+---------+---------+---------+----------+------+-----------+
+| eco120-base | b7fd9ae | routed base     | 0.304   | 0       | 0.046   | -        | -    | 936,613   |
+|             |         | timed at 8.333  | (s.o.)  |         | (s.o.)  |          |      |           |
+|             |         | ns, no change   |         |         |         |          |      |           |
++-------------+---------+-----------------+---------+---------+---------+----------+------+-----------+
+| eco120-r1   | b7fd9ae | 120 MHz ECO     | 0.466   | 0       | 0.046   | -        | 0    | -         |
+|             |         | round 1, at     | (s.o.)  |         | (s.o.)  |          |      |           |
+|             |         | 8.333 ns        |         |         |         |          |      |           |
++-------------+---------+-----------------+---------+---------+---------+----------+------+-----------+
 
 Whole sign-off runs:
 

@@ -26,7 +26,7 @@ apart from the main run. Each miss stands in `signoff/pending` with its figure.
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Pixel clock, slow corner with OCV | 8.680 ns (115.2 MHz) | setup WNS +0.651 ns (func) and +1.041 ns (shift) at the slow corner, TNS 0; hold WNS +0.229 ns slow, +0.120 ns typical, +0.046 ns fast in both modes | signoff-2 |
-| Pixel clock after ECO | 8.333 ns (120.0 MHz) | ECO not started; the routed base has setup WNS +0.216 ns with no failing endpoint and hold +0.011 ns (fast) at 8.333 ns | signoff-2 |
+| Pixel clock after ECO | 8.333 ns (120.0 MHz) | round 1: setup WNS +0.466 ns (slow), TNS 0; hold +0.229 / +0.125 / +0.046 ns (slow, typical, fast); slew and capacitance met; equivalent to the synthesized netlist; 25 instances (0.04%) changed. Hold at the fast corner is 4 ps under the 0.05 ns margin, and no whole sign-off run has been made | eco120-r1 |
 | APB clock | 20 ns, asynchronous | passes | signoff-2 |
 | Scan shift | 40 ns, 8 chains | shift mode passes; own shift simulation passes on the final netlist (886 to 887 flops, 330 on pclk) | signoff-2 |
 | Latency | at most 28 clocks, fixed | 24 clocks for every beat | bench-s2 |
@@ -54,10 +54,44 @@ full-size frame test. In run signoff-3 every check of the sign-off command passe
 which is listed; runs/signoff.csv holds that run's recorded figures.
 
 Open, with their figures in `signoff/pending`: the slew and capacitance limits, the register band and
-SRAM clock offsets after routing, and the 120 MHz ECO. The main sign-off run leaves out the kit's
+SRAM clock offsets after routing. The 120 MHz ECO has passed equiv, frozen, slack and electrical in
+round 1, but has had no whole sign-off run. The main sign-off run leaves out the kit's
 extra DRC rules, as a release run does above 10,000 cells, because they took over two hours on this
 die; `make signoff` runs them beside it from `signoff/msr_extra.toml`, and runs/route_eco.rst gives
 their result. The cell count is above the plan's estimate, as the sizing record explains.
+
+## 120 MHz ECO
+
+The 120 MHz revision is a timing ECO of the routed 115.2 MHz database, and the frozen design's RTL,
+constraints and flow stay as they are. `make eco120` copies `build/msr/6_final.odb` (make variable
+`BASE_DB`) into `build/msr_eco120/`, runs the rounds `eco/round1.tcl` and `eco/round2.tcl`, each on the
+sign-off command's parasitics of the database before it, and finishes with the flow's own finish step
+at 8.333 ns (`eco/finish.tcl`), which writes `build/msr_eco120/6_final.{odb,def,v,gds,spef}`. A round
+may only resize and buffer, and legalization moves only the cells that it changed. No register is
+added, and the clock tree is left alone. The ECO needs no RTL or test change, so `eco/` holds no patch.
+
+`signoff/msr_eco120.toml` includes the same limits as the base and times the functional mode at
+8.333 ns (`clk_period` in the mode's vars, read by `constraints/msr_clocks.sdc`). Its `[frozen]` table
+starts from the base database and keeps the ports, the logic apart from sizes and buffers, the clock
+tree, the pins and the outline. Its goal holds `period_ns` at 8.333 ns at most.
+
+`scripts/check_eco.tcl` checks the rules that `[frozen]` can't express: at most 4% of the base's
+instances changed or moved over all rounds together, no register added or removed, and the clock tree
+with the same nets, drivers and sinks, its cells changed in drive strength only. `make eco120-check`
+runs it on every round and on the final database. `make eco120-check-fault` builds a database from
+the base that splits a clock net with a new buffer, turns a clock buffer into a delay cell, adds a
+flop and moves 5% of the cells, and requires all four items to fail (they do: 2,921 instances or
+5.00%, one register added, two clock net differences, one clock cell of another function).
+
+| Command | What it does |
+|---|---|
+| `make eco120` | the rounds and the finish step into `build/msr_eco120/` |
+| `make eco120-signoff-round1`, `-round2` | equiv, frozen, slack and electrical on a round's database |
+| `make eco120-check`, `make eco120-check-fault` | the ECO rules on every round, and that check on a bad database |
+| `make eco120-own-checks` | the clock report, the slack at 8.333 ns and the ECO rules on the ECO database |
+| `make eco120-signoff` | the whole sign-off run on the ECO database |
+
+The rounds are described in runs/eco120_round1.rst and runs/eco120_round2.rst.
 
 ## Use
 
