@@ -138,16 +138,18 @@ picture: finish
 	klayout -zz -r scripts/layout_picture.py -rd shapes=$(BUILD)/picture_shapes.txt -rd image=$(BUILD)/reports/layout.png
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, then the command and the project's own scripts. The own
-# checks run after the command whatever its verdict, and either failing fails the target.
-# The kit's extra DRC rules run beside the main run, on the same GDS.
+# Both revisions from a clean checkout to GDS, then the command and the project's own scripts on
+# each. The own checks run after the command whatever its verdict, and either failing fails the
+# target. The kit's extra DRC rules run beside the main runs, on the base's GDS.
 EXTRA_DRC_CORES ?= 4
 
-signoff: handoff fourstate fourstate-netlist scan-sim fullframe
+signoff: handoff eco120 fourstate fourstate-netlist scan-sim fullframe
 	@mkdir -p build/signoff
 	signoff run signoff/msr_extra.toml --only drc -j $(EXTRA_DRC_CORES) --out build/signoff/msr_extra > build/signoff/msr_extra.log 2>&1 & extra=$$!; \
 	signoff run signoff/msr.toml -j $(SIGNOFF_CORES); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run signoff/msr_eco120.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory eco120-own-checks eco120-check || status=1; \
 	wait $$extra || status=1; \
 	tail -4 build/signoff/msr_extra.log; \
 	exit $$status

@@ -62,13 +62,21 @@ eco120-signoff-round1:
 eco120-signoff-round2:
 	$(ECO_SIGNOFF) --only equiv,frozen,slack,electrical -D database=$(ECO_BUILD)/round2 --out build/signoff/msr_eco120_round2
 
-# The project's own scripts on the ECO database.
+# The project's own scripts on the ECO database, the clock report at both corners
+# on the parasitics of the ECO's last sign-off run.
+ECO_PARASITICS ?= build/signoff/msr_eco120/parasitics
+
 eco120-own-checks: eco120
 	@mkdir -p build/owncheck_eco120
 	@status=0; \
-	for check in clock_report slack_at_period check_eco; do \
+	for corner in slow fast; do \
+	  CHECK_DB=$(ECO_BUILD)/6_final.odb CORNER=$$corner PARASITICS=$(ECO_PARASITICS) $(OPENROAD) scripts/clock_report.tcl > build/owncheck_eco120/clock_report_$$corner.txt 2>&1 || status=1; \
+	done; \
+	for check in slack_at_period check_eco; do \
 	  BASE_DB=$(BASE_DB) CHECK_DB=$(ECO_BUILD)/6_final.odb CLK_PERIOD=$(ECO_PERIOD) $(OPENROAD) scripts/$$check.tcl > build/owncheck_eco120/$$check.txt 2>&1 || status=1; \
-	  grep -E "^(PASS|FAIL|INFO)|^slack at|^clock report|^check_eco" build/owncheck_eco120/$$check.txt; \
+	done; \
+	for report in clock_report_slow clock_report_fast slack_at_period check_eco; do \
+	  grep -E "^(PASS|FAIL|INFO)|^slack at|^clock report|^check_eco" build/owncheck_eco120/$$report.txt; \
 	done; \
 	exit $$status
 
