@@ -22,22 +22,23 @@ export TMPDIR = /tmp
 
 # STAGES
 # A stage reruns when the hash of its inputs, its command and the tools differs
-# from the one stored beside its output, so file dates never matter.
+# from the one stored beside its output, so file dates never matter. Outputs,
+# logs and stamps sit under BUILD, or under the folder given as a fourth argument.
 define stage
-	@mkdir -p $(BUILD)/logs $(BUILD)/stamps
+	@mkdir -p $(or $(4),$(BUILD))/logs/$(dir $(1)) $(or $(4),$(BUILD))/stamps/$(dir $(1))
 	@hash=$$( { echo '$(3) $(TOOLS) $(2)'; cat $(2); } | sha256sum | cut -c1-64 ); \
-	if [ -f $(BUILD)/$(1) ] && [ "$$(cat $(BUILD)/stamps/$(1).sha256 2>/dev/null)" = "$$hash" ]; then \
+	if [ -f $(or $(4),$(BUILD))/$(1) ] && [ "$$(cat $(or $(4),$(BUILD))/stamps/$(1).sha256 2>/dev/null)" = "$$hash" ]; then \
 	  echo "$(1): inputs unchanged"; \
 	else \
-	  rm -f $(BUILD)/stamps/$(1).sha256 $(BUILD)/$(1); \
-	  echo "$(1): running, log in $(BUILD)/logs/$(1).log"; \
+	  rm -f $(or $(4),$(BUILD))/stamps/$(1).sha256 $(or $(4),$(BUILD))/$(1); \
+	  echo "$(1): running, log in $(or $(4),$(BUILD))/logs/$(1).log"; \
 	  start=$$(date +%s); \
-	  if $(3) > $(BUILD)/logs/$(1).log 2>&1 && [ -f $(BUILD)/$(1) ]; then \
-	    echo "$$hash" > $(BUILD)/stamps/$(1).sha256; \
+	  if $(3) > $(or $(4),$(BUILD))/logs/$(1).log 2>&1 && [ -f $(or $(4),$(BUILD))/$(1) ]; then \
+	    echo "$$hash" > $(or $(4),$(BUILD))/stamps/$(1).sha256; \
 	    echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
 	  else \
-	    grep -h -A6 "FLOW-FAIL\|ERROR\|^Error" $(BUILD)/logs/$(1).log | head -20; \
-	    echo "$(1): failed, see $(BUILD)/logs/$(1).log"; \
+	    grep -h -A6 "FLOW-FAIL\|ERROR\|^Error" $(or $(4),$(BUILD))/logs/$(1).log | head -20; \
+	    echo "$(1): failed, see $(or $(4),$(BUILD))/logs/$(1).log"; \
 	    exit 1; \
 	  fi; \
 	fi
@@ -150,6 +151,7 @@ signoff: handoff eco120 fourstate fourstate-netlist scan-sim fullframe
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run signoff/msr_eco120.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory eco120-own-checks eco120-check || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	wait $$extra || status=1; \
 	tail -4 build/signoff/msr_extra.log; \
 	exit $$status

@@ -22,11 +22,49 @@ finish: route-eco
 	$(call stage,6_final.odb,$(BUILD)/5_3_eco.odb $(BACKEND_COMMON) $(FLOW_LIB)/finish.tcl,$(OPENROAD) $(FLOW_LIB)/finish.tcl)
 
 # HAND-OFF VIEWS
+# The views of VIEW_DB go to VIEW_OUT, with sign-off's parasitics of that
+# database. The sign-off configuration finds its layout as build/msr/STAGE.odb,
+# so the stage is given as a path from there. The 120 MHz ECO builds its own:
+#   make handoff VIEW_DB=build/msr_eco120/6_final.odb VIEW_OUT=build/msr_eco120/views VIEW_CLK_PERIOD=8.333
 # One session for each corner, so each timing view sees its own corner alone.
-VIEW_INPUTS := $(BUILD)/6_final.odb $(FLOW_BLOCK)/setup.tcl $(FLOW_LIB)/views.tcl $(wildcard constraints/*.sdc)
+VIEW_DB ?= $(BUILD)/6_final.odb
+VIEW_OUT ?= $(BUILD)/views
+VIEW_SIGNOFF ?= signoff/msr.toml
+VIEW_SIGNOFF_ARGS ?= -D stage=../../$(basename $(VIEW_DB))
+VIEW_CLK_PERIOD ?=
+VIEW_SIGNOFF_OUT := $(VIEW_OUT)/signoff
+VIEW_SPEF_slow := signoff/parasitics/slow_1p08V_125C.spef
+VIEW_SPEF_typ := signoff/parasitics/typ_1p20V_25C.spef
+VIEW_SPEF_fast := signoff/parasitics/fast_1p32V_m40C.spef
+VIEW_INPUTS := $(VIEW_DB) $(FLOW_BLOCK)/setup.tcl $(FLOW_LIB)/views.tcl $(wildcard constraints/*.sdc)
+VIEW_ENV := VIEW_DB=$(VIEW_DB) VIEW_OUT=$(VIEW_OUT) VIEW_PARASITICS=$(VIEW_SIGNOFF_OUT)/parasitics VIEW_CLK_PERIOD=$(VIEW_CLK_PERIOD)
 
-handoff: finish
-	@mkdir -p $(BUILD)/logs/views $(BUILD)/stamps/views $(BUILD)/views
-	$(call stage,views/$(DESIGN)_slow.lib,$(VIEW_INPUTS),VIEW_CORNER=slow $(OPENROAD) $(FLOW_LIB)/views.tcl)
-	$(call stage,views/$(DESIGN)_typ.lib,$(VIEW_INPUTS),VIEW_CORNER=typ $(OPENROAD) $(FLOW_LIB)/views.tcl)
-	$(call stage,views/$(DESIGN)_fast.lib,$(VIEW_INPUTS),VIEW_CORNER=fast $(OPENROAD) $(FLOW_LIB)/views.tcl)
+.PHONY: view-parasitics check-views
+
+# The base database is made by the flow first; another one must exist.
+view-parasitics: $(if $(filter $(BUILD)/6_final.odb,$(VIEW_DB)),finish)
+	@test -f $(VIEW_DB) || { echo "handoff: $(VIEW_DB) does not exist"; exit 1; }
+	$(call stage,$(VIEW_SPEF_typ),$(VIEW_DB) $(VIEW_SIGNOFF),signoff run $(VIEW_SIGNOFF) --only parasitics $(VIEW_SIGNOFF_ARGS) -j 1 --out $(VIEW_SIGNOFF_OUT),$(VIEW_OUT))
+
+handoff: view-parasitics
+	$(call stage,$(DESIGN)_slow.lib,$(VIEW_INPUTS) $(VIEW_OUT)/$(VIEW_SPEF_slow),VIEW_CORNER=slow $(VIEW_ENV) $(OPENROAD) $(FLOW_LIB)/views.tcl,$(VIEW_OUT))
+	$(call stage,$(DESIGN)_typ.lib,$(VIEW_INPUTS) $(VIEW_OUT)/$(VIEW_SPEF_typ),VIEW_CORNER=typ $(VIEW_ENV) $(OPENROAD) $(FLOW_LIB)/views.tcl,$(VIEW_OUT))
+	$(call stage,$(DESIGN)_fast.lib,$(VIEW_INPUTS) $(VIEW_OUT)/$(VIEW_SPEF_fast),VIEW_CORNER=fast $(VIEW_ENV) $(OPENROAD) $(FLOW_LIB)/views.tcl,$(VIEW_OUT))
+	$(call stage,$(DESIGN)_shift.sdc,$(VIEW_INPUTS) $(VIEW_OUT)/$(VIEW_SPEF_typ),VIEW_MODE=shift VIEW_CORNER=typ $(VIEW_ENV) $(OPENROAD) $(FLOW_LIB)/views.tcl,$(VIEW_OUT))
+
+# VIEW CHECK
+# Each corner's Liberty against flat timing of the database with that corner's
+# SPEF. CHECK_LIB puts another view in the place of each corner's own.
+CHECK_CORNERS ?= slow typ fast
+CHECK_LIB ?=
+
+check-views: handoff
+	@mkdir -p $(VIEW_OUT)/check
+	@status=0; \
+	for corner in $(CHECK_CORNERS); do \
+	  CHECK_CORNER=$$corner CHECK_LIB=$(or $(CHECK_LIB),$(VIEW_OUT)/$(DESIGN)_$$corner.lib) \
+	    CHECK_SPEF=$(VIEW_OUT)/$(DESIGN)_$$corner.spef CHECK_WORK=$(VIEW_OUT)/check $(VIEW_ENV) \
+	    $(OPENROAD) scripts/check_views.tcl > $(VIEW_OUT)/check/$$corner.txt 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL)|^views" $(VIEW_OUT)/check/$$corner.txt || { tail -5 $(VIEW_OUT)/check/$$corner.txt; status=1; }; \
+	done; \
+	exit $$status

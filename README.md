@@ -101,6 +101,7 @@ The rounds are described in runs/eco120_round1.rst and runs/eco120_round2.rst.
 | `make place` | synthesis, floorplan, scan, power grid and placement into `build/msr/` |
 | `make fullframe` | three 2,688 x 1,520 frames through the RTL against the model |
 | `make fourstate`, `make scan-sim` | the project's own reset and scan shift simulations |
+| `make handoff`, `make check-views` | the hand-off views of the routed database (`VIEW_DB`, `VIEW_OUT`) and their comparison with flat timing, as the integration notes describe |
 | `make signoff` | every stage to GDS, the post-route ECO and the hand-off views, then the sign-off command, its extra DRC rules beside it, and the own scripts |
 
 Stages rerun when the content of their inputs changes. `build/` holds everything generated.
