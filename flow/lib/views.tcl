@@ -85,7 +85,7 @@ if {$mode eq "func"} {
 
 # MODE CONSTRAINTS
 # Written from the session, so the reference pin of each port budget is the
-# register that sign-off's helper chose at the mean arrival. The parasitics are
+# register that at_mean_arrival chose at the mean arrival. The parasitics are
 # read again, because a load set after them is timed wrongly until then.
 foreach condition $port_conditions { {*}$condition }
 if {$corner eq "typ"} {
