@@ -47,10 +47,10 @@ rather than extracting again, so the views carry exactly the parasitics that sig
 kit's OpenRCX rules hold one nominal model. Sign-off extracts with them, with its own via
 resistances, and scales capacitance to 1.12 of nominal for the slow corner and 0.88 for the fast one.
 The factor stands in each file's ``*C_UNIT`` line (1.12 PF, 1 PF, 0.88 PF), so a reader must honour
-that line. The kit also holds max and min rules made for Magic, which sign-off does not use, so we do
-not use them either.
+that line. The kit also ships OpenRCX rules for maximum and minimum RC (``ihp-sg13g2.max.magic.rules``
+and ``ihp-sg13g2.min.magic.rules``). Sign-off does not use them, so the views don't either.
 
-The timing views are timed with the same cell Liberty as sign-off, which is the flow platform's
+The timing views are written with the same cell Liberty as sign-off, which is the flow platform's
 revision 0.1.3 of the kit's library. The SRAM views are the kit's. Timed this way, the view sessions
 give exactly the slacks of run signoff-2 (setup +0.651, +3.007 and +3.539 ns, hold +0.229, +0.120
 and +0.046 ns at the slow, typical and fast corners).
@@ -75,8 +75,7 @@ Agreement with flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each Liberty view must give the port timing of flat timing on the routed database at its corner within
-20 ps. That is below half of the 50 ps hold uncertainty, so a view error can't hide a hold miss at the
-ports. ``make check-views`` (``scripts/check_views.tcl``) times the database flat with the corner's SPEF,
+20 ps, less than half of the 50 ps hold uncertainty. ``make check-views`` (``scripts/check_views.tcl``) times the database flat with the corner's SPEF,
 and the view alone under a wrapper in OpenSTA. Both sides get the specification's driver and load,
 zero input and output delays, no derate and no uncertainty. It compares setup and hold of every video
 and APB input and the late and early clock-to-output of every video and APB output. In all, 141 ports
@@ -95,13 +94,13 @@ side.
 +---------+-----------------------+-----------------------+----------------------+----------------------+
 
 A difference is the view's figure less the flat one. The input differences come from the driver's slew
-alone: with an ideal edge on both sides they are below 0.1 ps at the slow corner. The slow corner's
-input hold sits at the tolerance.
+alone. With an ideal edge on both sides they are below 0.1 ps at the slow corner (run views-edge). The
+slow corner's input hold sits at the tolerance.
 
 Placement and pins
 ------------------
 
-Signal pins are 0.2 um wide and lie on the die edge. Positions are the pin centres from the lower left
+Signal pins are 0.2 um wide and 0.8 um deep, at the die edge. Positions are the pin centres from the lower left
 corner of the die.
 
 +-------+--------+-----------------------------------------------------+------------------------+

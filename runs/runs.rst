@@ -103,6 +103,28 @@ Whole sign-off runs:
 |             |         | (it passed in the working tree); runs/signoff.csv is this run's output |
 +-------------+---------+------------------------------------------------------------------------+
 
+Hand-off views, on the signoff-2 database:
+
++-------------+---------+------------------------------------------------------------------------+
+| Run         | Commit  | Result                                                                 |
++=============+=========+========================================================================+
+| views-0     | 5edc89b | the views of signoff-2 (nominal RC, kit cell library) against flat     |
+|             | (check) | timing: FAIL at every corner, worst +235.5 ps (fast input setup)       |
++-------------+---------+------------------------------------------------------------------------+
+| views-1     | a35b516 | make handoff and make check-views: PASS at every corner within 20 ps,  |
+|             |         | worst +20.0 ps (slow input hold); view sessions repeat signoff-2's     |
+|             |         | slacks                                                                 |
++-------------+---------+------------------------------------------------------------------------+
+| views-fault | 5edc89b | the slow view compared at the fast corner: FAIL, +3.82 ns input setup, |
+|             |         | +1.75 ns output late                                                   |
++-------------+---------+------------------------------------------------------------------------+
+| views-edge  | before  | a copy of the check at the slow corner with an ideal edge on the       |
+|             | 5edc89b | inputs on both sides: input differences 0.0 ps                         |
++-------------+---------+------------------------------------------------------------------------+
+| views-copy  | 5edc89b | the same targets on a copy of the database under build/msr_copy        |
+|             |         | (VIEW_DB, VIEW_OUT): PASS, views identical to views-1                  |
++-------------+---------+------------------------------------------------------------------------+
+
 Checks of the sign-off command on the sources:
 
 +-------------+---------+------------------------------------------------------------------------+
@@ -165,8 +187,8 @@ Checks of the sign-off command on the sources:
 The records beside this table describe the runs: the section trial, the sizing from the first
 synthesis, the first placements, the clock tree with the first global route, the floorplan with the
 bank columns at the core edges (floorplan_route.rst), the clock balancing (clock_balance.rst), the
-routing and repair runs (route_repair.rst) and the clock trim and ECO on the routed database
-(route_eco.rst). "extr." marks slack on parasitics extracted with the kit's
+routing and repair runs (route_repair.rst), the clock trim and ECO on the routed database
+(route_eco.rst) and the hand-off views with their check against flat timing (views.rst). "extr." marks slack on parasitics extracted with the kit's
 rules and "s.o." slack on the sign-off command's parasitics (capacitance at 1.12 and 0.88 of nominal,
 via resistance set), with the flow's constraints for repair-2 and the functional mode for eco-1,
 whose figures are signoff-2's; the DRC column of routing rows gives the router's own markers and, in brackets, the nets that
