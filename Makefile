@@ -152,6 +152,7 @@ signoff: handoff eco120 fourstate fourstate-netlist scan-sim fullframe
 	signoff run signoff/msr_eco120.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory eco120-own-checks eco120-check || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory eco120-views || status=1; \
 	wait $$extra || status=1; \
 	tail -4 build/signoff/msr_extra.log; \
 	exit $$status

@@ -82,3 +82,12 @@ eco120-own-checks: eco120
 
 eco120-signoff: eco120
 	$(ECO_SIGNOFF) --out build/signoff/msr_eco120
+
+# HAND-OFF VIEWS
+# The same views and view check as the base's, on the ECO database at 8.333 ns.
+ECO_VIEWS := VIEW_DB=$(ECO_BUILD)/6_final.odb VIEW_OUT=$(ECO_BUILD)/views VIEW_CLK_PERIOD=$(ECO_PERIOD) \
+  VIEW_SIGNOFF=$(ECO_CONFIG) VIEW_SIGNOFF_ARGS="-D database=$(ECO_BUILD)/6_final"
+
+.PHONY: eco120-views
+eco120-views: eco120
+	$(MAKE) --no-print-directory check-views $(ECO_VIEWS)
