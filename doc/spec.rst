@@ -410,14 +410,19 @@ nets and 1.2 on branch nets, and the long nets over the SRAMs reached 3, which t
 drive. Clock nets are routed on Metal4 and Metal5, as the estimate assumes, apart from the pin
 access at the registers.
 
-Routing still moves some arrivals by more than the estimate can tell, so the tree is trimmed once on
-the routed database, from the sign-off command's own parasitics at the slow corner. A gate whose
-delay exceeds 0.30 ns gets its buffer there, and the chains in front of the gates and the SRAM clock
-pins are resized from the measured error (runs/route_eco.rst). A second trim round in the same
-session crashed the incremental global router (signal 11). The same round, run in a fresh session
-on the saved round-1 database with the same parasitics, completed (run crash-1), so the crash needs
-the router state that the first round leaves behind. The stage therefore trims once and repairs
-in the second round.
+Routing still moves some arrivals by more than the estimate can tell. The nets that feed far gates
+and SRAM chains from a shared leaf net run over the SRAMs, and there they carried 1.5 to 2.7 times
+their estimated capacitance, so the gates of banks 4 and 5 and the upsampler's column gate came 0.32
+to 0.41 ns late after routing. The tree is therefore trimmed on the routed database, from the sign-off
+command's own parasitics at the slow corner, in two rounds each in a session of its own. The first
+(route-eco) resizes the chains in front of the gates and the SRAM clock pins from the measured error
+and repairs design rules. The second (route-trim) measures again, feeds a gate whose branch is still
+late with an empty chain from the input of the buffer that drives it, one level up the tree, and
+resizes the remaining chains. A last round (route-hold) repairs setup, hold and design rules on the
+trimmed clock. A second trim round in the same session as the first crashed the incremental global
+router (signal 11). The same round, run in a fresh session on the saved round-1 database with the
+same parasitics, completed (run crash-1), so the crash needs the router state that the first round
+leaves behind, and every round on the routed database now opens its own session.
 
 SRAM clock window
 ~~~~~~~~~~~~~~~~~
