@@ -1,6 +1,6 @@
 BACKEND_COMMON := $(COMMON) $(FLOW_LIB)/report.tcl
 
-.PHONY: cts global-route route route-repair route-eco route-trim route-hold finish handoff
+.PHONY: cts global-route route route-repair route-eco route-trim route-hold route-drv finish handoff
 
 cts: place
 	$(call stage,4_cts.odb,$(BUILD)/3_place.odb $(BACKEND_COMMON) $(FLOW_LIB)/cts.tcl $(FLOW_BLOCK)/clock.tcl,$(OPENROAD) $(FLOW_LIB)/cts.tcl)
@@ -18,7 +18,8 @@ route-repair: route
 route-eco: route-repair
 	$(call stage,5_3_eco.odb,$(BUILD)/5_2_repair.odb $(BACKEND_COMMON) $(FLOW_LIB)/reroute.tcl $(FLOW_LIB)/clock_trim.tcl $(FLOW_LIB)/route_eco.tcl,$(OPENROAD) $(FLOW_LIB)/route_eco.tcl)
 
-# A second clock trim and a last hold repair, each in a session of its own.
+# A second clock trim, a setup and hold round and a driver round on sign-off's
+# parasitics, each in a session of its own.
 ROUTED_TIMING := $(FLOW_LIB)/reroute.tcl $(FLOW_LIB)/signoff_timing.tcl
 
 route-trim: route-eco
@@ -27,8 +28,11 @@ route-trim: route-eco
 route-hold: route-trim
 	$(call stage,5_5_hold.odb,$(BUILD)/5_4_trim.odb $(BACKEND_COMMON) $(ROUTED_TIMING) $(FLOW_LIB)/route_hold.tcl,$(OPENROAD) $(FLOW_LIB)/route_hold.tcl)
 
-finish: route-hold
-	$(call stage,6_final.odb,$(BUILD)/5_5_hold.odb $(BACKEND_COMMON) $(FLOW_LIB)/finish.tcl,$(OPENROAD) $(FLOW_LIB)/finish.tcl)
+route-drv: route-hold
+	$(call stage,5_6_drv.odb,$(BUILD)/5_5_hold.odb $(BACKEND_COMMON) $(ROUTED_TIMING) $(FLOW_LIB)/route_drv.tcl,$(OPENROAD) $(FLOW_LIB)/route_drv.tcl)
+
+finish: route-drv
+	$(call stage,6_final.odb,$(BUILD)/5_6_drv.odb $(BACKEND_COMMON) $(FLOW_LIB)/finish.tcl,$(OPENROAD) $(FLOW_LIB)/finish.tcl)
 
 # HAND-OFF VIEWS
 # The views of VIEW_DB go to VIEW_OUT, with sign-off's parasitics of that

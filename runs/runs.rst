@@ -76,6 +76,25 @@ clock tree. Area is standard-cell area without the 1,250,308 um2 of SRAM.
 |             |         | round, then     | (s.o.)  |         | (s.o.)  |          |      |           |
 |             |         | hold and slew   |         |         |         |          |      |           |
 +-------------+---------+-----------------+---------+---------+---------+----------+------+-----------+
+| cts-5       | 5f8d943 | tree with gate  | 0.447   | 0       | 0.058   | -        | -    | 935,614   |
+|             |         | buffers, scaled |         |         |         |          |      |           |
+|             |         | estimate, SRAM  |         |         |         |          |      |           |
+|             |         | input buffers   |         |         |         |          |      |           |
++-------------+---------+-----------------+---------+---------+---------+----------+------+-----------+
+| grt-5       | 5f8d943 | global route    | 0.006   | 0       | 0.031   | 0        | -    | 938,355   |
+|             |         | and repair      |         |         |         |          |      |           |
++-------------+---------+-----------------+---------+---------+---------+----------+------+-----------+
+| route-4     | 5f8d943 | detailed route  | 0.715   | 0       | -0.146  | 0        | 0    | -         |
+|             |         |                 | (extr.) |         | (extr.) |          | (26  |           |
+|             |         |                 |         |         |         |          | ant.)|           |
++-------------+---------+-----------------+---------+---------+---------+----------+------+-----------+
+| repair-3    | 5f8d943 | post-route      | 0.444   | 0       | -0.044  | -        | 0    | 941,267   |
+|             |         | repair          | (s.o.)  |         | (s.o.)  |          |      |           |
++-------------+---------+-----------------+---------+---------+---------+----------+------+-----------+
+| eco-2       | 02245ac | ECO: one trim   | -0.166  | -0.883  | 0.051   | -        | 0    | 941,385   |
+|             |         | round, then     | (s.o.)  |         | (s.o.)  |          |      |           |
+|             |         | hold and slew   |         |         |         |          |      |           |
++-------------+---------+-----------------+---------+---------+---------+----------+------+-----------+
 | eco120-base | b7fd9ae | routed base     | 0.304   | 0       | 0.046   | -        | -    | 936,613   |
 |             |         | timed at 8.333  | (s.o.)  |         | (s.o.)  |          |      |           |
 |             |         | ns, no change   |         |         |         |          |      |           |

@@ -1,7 +1,7 @@
 source $::env(FLOW_LIB)/common.tcl
 source $::env(FLOW_LIB)/report.tcl
 
-open_stage $out/5_5_hold.odb 1
+open_stage $out/5_6_drv.odb 1
 
 # DATABASE
 # The database and DEF are written ahead of any extraction, which would drop

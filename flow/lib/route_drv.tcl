@@ -1,0 +1,118 @@
+source $::env(FLOW_LIB)/common.tcl
+source $::env(FLOW_LIB)/report.tcl
+source $::env(FLOW_LIB)/reroute.tcl
+source $::env(FLOW_LIB)/signoff_timing.tcl
+set stage_tag route_drv
+
+# repair_design sizes on estimated wires, which read below sign-off's
+# extraction, and left slew, capacitance and fanout misses at SRAM pins and on
+# a few logic nets. Here they are mended on sign-off's parasitics: a driver
+# takes the next size of its own function while the net's wires stay, and a
+# driver with too many loads hands the farthest ones to a buffer among them.
+open_stage $out/5_5_hold.odb 1
+read_signoff_parasitics $out/5_5_hold.odb $out/drv_parasitics
+timing_summary "measured on 5_5_hold.odb"
+report_to $reports/route_drv_before.txt {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+proc violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set log [utl::teeStringEnd]
+  set result {}
+  set kind ""
+  foreach line [split $log "\n"] {
+    if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} continue
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin]} { lappend result [list $kind $pin] }
+  }
+  return $result
+}
+
+proc next_size {master} {
+  if {![regexp {^(.*)_(\d+)$} $master -> family size]} { return "" }
+  set sizes {}
+  foreach cell [get_lib_cells */${family}_*] {
+    if {[regexp {_(\d+)$} [get_name $cell] -> other] && $other > $size} { lappend sizes $other }
+  }
+  if {![llength $sizes]} { return "" }
+  return ${family}_[lindex [lsort -integer -unique $sizes] 0]
+}
+
+proc net_driver {pin_name} {
+  set net [get_nets -of_objects [get_pins $pin_name]]
+  foreach pin [get_pins -of_objects $net -filter "direction == output"] { return $pin }
+  return ""
+}
+
+# The loads farthest from the driver, past the first keep of them, move to a
+# buffer at their centre.
+proc split_loads {driver_pin keep cell name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set net [get_nets -of_objects [get_pins $driver_pin]]
+  lassign [[[sta::sta_to_db_pin [get_pins $driver_pin]] getInst] getLocation] x0 y0
+  set loads {}
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    lassign [[[sta::sta_to_db_pin $load] getInst] getLocation] x y
+    lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] $x $y $load]
+  }
+  set far [lrange [lsort -integer -index 0 $loads] $keep end]
+  set xs 0
+  set ys 0
+  foreach load $far {
+    incr xs [lindex $load 1]
+    incr ys [lindex $load 2]
+  }
+  set x [expr {$xs / double([llength $far]) / $dbu}]
+  set y [expr {$ys / double([llength $far]) / $dbu}]
+  insert_buffer -buffer_cell $cell -net [get_full_name $net] -load_pins [lmap load $far { lindex $load 3 }] \
+    -location [list $x $y] -buffer_name ${name} -net_name ${name}_net
+  puts [format "%s: %s hands %d loads to %s at (%.1f, %.1f)" $::stage_tag [get_full_name $driver_pin] [llength $far] $cell $x $y]
+}
+
+# DRIVERS
+open_routing
+set before [signatures]
+set cells [masters]
+set split 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set found [violators]
+  if {![llength $found]} break
+  set drivers {}
+  foreach violator $found {
+    lassign $violator kind pin
+    set driver [expr {$kind eq "fanout" ? [get_pins $pin] : [net_driver $pin]}]
+    if {$driver eq ""} continue
+    dict set drivers [get_full_name $driver] $kind
+  }
+  dict for {pin kind} $drivers {
+    set inst [get_cells -of_objects [get_pins $pin]]
+    set master [get_property $inst ref_name]
+    set bigger [next_size $master]
+    if {$kind eq "fanout" || $bigger eq ""} {
+      split_loads $pin [expr {$kind eq "fanout" ? 6 : 1}] sg13g2_buf_4 route_drv_split_[incr split]
+      continue
+    }
+    replace_cell $inst $bigger
+    puts "$stage_tag: pass $pass, [get_full_name $inst] $master becomes $bigger ($kind)"
+  }
+}
+timing_summary "after the driver repair, [llength [violators]] misses left"
+
+# HOLD
+# New buffers and larger drivers can shorten hold paths, so hold is repaired
+# again with the ECO stage's margins.
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.40
+legalize_changed $cells
+global_route -end_incremental -congestion_report_file $reports/congestion_drv.rpt
+puts "$stage_tag: [unroute_changed $before] nets new or changed"
+filler_placement $fill_cells
+global_connect
+check_placement -verbose -report_file_name $reports/check_placement_drv.txt
+lassign [route_changed_nets 5] markers antennas antenna_rounds
+if {$antennas} { puts "$stage_tag: $antennas nets still break the antenna rules after $antenna_rounds rounds" }
+global_connect
+check_supplies placed
+write_stage 5_6_drv
+report_stage 5_6_drv
