@@ -68,7 +68,7 @@ proc split_loads {driver_pin keep cell name} {
   set y [expr {$ys / double([llength $far]) / $dbu}]
   insert_buffer -buffer_cell $cell -net [get_full_name $net] -load_pins [lmap load $far { lindex $load 3 }] \
     -location [list $x $y] -buffer_name ${name} -net_name ${name}_net
-  puts [format "%s: %s hands %d loads to %s at (%.1f, %.1f)" $::stage_tag [get_full_name $driver_pin] [llength $far] $cell $x $y]
+  puts [format "%s: %s hands %d loads to %s at (%.1f, %.1f)" $::stage_tag $driver_pin [llength $far] $cell $x $y]
 }
 
 # DRIVERS
@@ -82,23 +82,37 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   set drivers {}
   foreach violator $found {
     lassign $violator kind pin
-    set driver [expr {$kind eq "fanout" ? [get_pins $pin] : [net_driver $pin]}]
+    if {$kind eq "fanout"} {
+      set driver [get_pins $pin]
+    } else {
+      set driver [net_driver $pin]
+    }
     if {$driver eq ""} continue
-    dict set drivers [get_full_name $driver] $kind
+    dict set drivers [get_full_name $driver] [list $kind $driver]
   }
-  dict for {pin kind} $drivers {
-    set inst [get_cells -of_objects [get_pins $pin]]
+  dict for {name entry} $drivers {
+    lassign $entry kind driver
+    set inst [get_cells -of_objects $driver]
     set master [get_property $inst ref_name]
     set bigger [next_size $master]
-    if {$kind eq "fanout" || $bigger eq ""} {
-      split_loads $pin [expr {$kind eq "fanout" ? 6 : 1}] sg13g2_buf_4 route_drv_split_[incr split]
-      continue
+    if {$bigger ne ""} {
+      replace_cell $inst $bigger
+      puts "$stage_tag: pass $pass, [get_full_name $inst] $master becomes $bigger ($kind)"
     }
-    replace_cell $inst $bigger
-    puts "$stage_tag: pass $pass, [get_full_name $inst] $master becomes $bigger ($kind)"
+    if {$kind eq "fanout" || $bigger eq ""} {
+      split_loads $name [expr {$kind eq "fanout" ? 6 : 1}] sg13g2_buf_4 route_drv_split_[incr split]
+    }
   }
 }
 timing_summary "after the driver repair, [llength [violators]] misses left"
+
+# SETUP
+# The repair in route-hold buffered the 10 loads of a section's y register
+# with a sg13g2_buf_1, and that net alone took 1.26 ns once routed, 0.669 ns
+# over on lane 0 section 1. Setup is mended here by sizing only, because a
+# buffer's new wires are estimated below what routing gives them.
+repair_timing -setup -setup_margin 0.40 -repair_tns 100 -skip_buffering -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+timing_summary "after setup sizing"
 
 # HOLD
 # New buffers and larger drivers can shorten hold paths, so hold is repaired
