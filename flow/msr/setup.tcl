@@ -77,4 +77,5 @@ set topmetal1_pitch 75.6
 set place_density 0.60
 # Repair keeps this much setup slack at 8.680 ns for the 120 MHz ECO.
 set setup_margin 0.2
-set threads 4
+# Every stage runs at this fixed thread count, so a run repeats exactly.
+set threads 8
