@@ -20,8 +20,12 @@ report_to $reports/route_hold_before.txt {
 # The ECO stage's repair_design buffered the 342 fF net of a section's y
 # register, which put the recursion loop of lane 0 section 1 0.166 ns over at
 # the slow corner, so setup is repaired here after the design rules, with the
-# margin that the 120 MHz period needs. Hold keeps the ECO stage's margins: 50
-# ps for the 120 MHz rounds, and setup kept for the shorter period.
+# margin that the 120 MHz period needs, by sizing only: a buffer that this
+# repair added on the 10 loads of that register (a sg13g2_buf_1) was estimated
+# at +0.420 ns and took 1.26 ns once routed, 0.669 ns over, since a new
+# buffer's wires are estimated below what routing gives them. Hold keeps the
+# ECO stage's margins: 50 ps for the 120 MHz rounds, and setup kept for the
+# shorter period.
 set setup_margin 0.40
 set hold_margin 0.05
 set hold_setup_margin 0.40
@@ -29,7 +33,7 @@ open_routing
 set before [signatures]
 set cells [masters]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 timing_summary "after setup repair, changed nets estimated"
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 legalize_changed $cells
