@@ -31,7 +31,8 @@ floorplan.
      - high
      - SRAM pins 0.25 to 0.30 ns early, every register within 0.25 ns of the mean, trimmed again on
        the routed database from extracted parasitics.
-     - Clock report on every routed run; route_eco.rst
+     - Clock report on every routed run; route_eco.rst and clock_closure.rst, where the routed band
+       and three SRAM offsets still miss (signoff/pending)
    * - 3
      - The recursion loop has about 13.8 ns of logic in two stages at 8.333 ns, not 15.5, so a 7.75 ns
        split misses by 0.88 ns.

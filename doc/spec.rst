@@ -418,8 +418,12 @@ command's own parasitics at the slow corner, in two rounds each in a session of 
 (route-eco) resizes the chains in front of the gates and the SRAM clock pins from the measured error
 and repairs design rules. The second (route-trim) measures again, feeds a gate whose branch is still
 late with an empty chain from the input of the buffer that drives it, one level up the tree, and
-resizes the remaining chains. A last round (route-hold) repairs setup, hold and design rules on the
-trimmed clock. A second trim round in the same session as the first crashed the incremental global
+resizes the remaining chains. A round (route-hold) then repairs setup, by sizing only, hold and design
+rules on the trimmed clock. The last round (route-drv) reads slew, capacitance and fanout on the
+sign-off command's parasitics of that database and mends each miss at its driver: the driver takes
+the next size of its own function while the wires stay, and a driver with more loads than Liberty
+allows hands the farthest to a sg13g2_buf_4 among them. repair_design is not used there, because it
+estimates the wires of every net that it changes, and those estimates read below the extraction. A second trim round in the same session as the first crashed the incremental global
 router (signal 11). The same round, run in a fresh session on the saved round-1 database with the
 same parasitics, completed (run crash-1), so the crash needs the router state that the first round
 leaves behind, and every round on the routed database now opens its own session.

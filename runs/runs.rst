@@ -103,6 +103,48 @@ clock tree. Area is standard-cell area without the 1,250,308 um2 of SRAM.
 |             |         | round 1, at     | (s.o.)  |         | (s.o.)  |          |      |           |
 |             |         | 8.333 ns        |         |         |         |          |      |           |
 +-------------+---------+-----------------+---------+---------+---------+----------+------+-----------+
+| rebuild-1   | 51623d2 | synthesis to    | -0.299  | -2.876  | 0.022   | 0        | 0    | 941,385   |
+|             |         | route-eco in an | (s.o.)  |         | (s.o.)  |          |      |           |
+|             |         | empty build at  |         |         |         |          |      |           |
+|             |         | 8 threads;      |         |         |         |          |      |           |
+|             |         | every stage     |         |         |         |          |      |           |
+|             |         | repeats cts-5,  |         |         |         |          |      |           |
+|             |         | grt-5, route-4, |         |         |         |          |      |           |
+|             |         | repair-3 and    |         |         |         |          |      |           |
+|             |         | eco-2 figure    |         |         |         |          |      |           |
+|             |         | for figure;     |         |         |         |          |      |           |
+|             |         | measured by     |         |         |         |          |      |           |
+|             |         | trim-2          |         |         |         |          |      |           |
++-------------+---------+-----------------+---------+---------+---------+----------+------+-----------+
+| trim-2      | cccaeba | route-trim on   | -0.299  | -2.879  | -0.041  | -        | 0    | -         |
+|             |         | rebuild-1: the  | (s.o.)  |         | (s.o.)  |          |      |           |
+|             |         | changes and     |         |         |         |          |      |           |
+|             |         | clock figures   |         |         |         |          |      |           |
+|             |         | of trim-1;      |         |         |         |          |      |           |
+|             |         | measured by     |         |         |         |          |      |           |
+|             |         | hold-2          |         |         |         |          |      |           |
++-------------+---------+-----------------+---------+---------+---------+----------+------+-----------+
+| hold-2      | cccaeba | route-hold; its | -0.669  | -11.934 | 0.050   | -        | 0    | 942,447   |
+|             |         | repair_design   | (s.o.)  |         | (s.o.)  |          |      |           |
+|             |         | put a buf_1     |         |         |         |          |      |           |
+|             |         | (fanout20531)   |         |         |         |          |      |           |
+|             |         | on a section's  |         |         |         |          |      |           |
+|             |         | y register;     |         |         |         |          |      |           |
+|             |         | measured by     |         |         |         |          |      |           |
+|             |         | drv-1           |         |         |         |          |      |           |
++-------------+---------+-----------------+---------+---------+---------+----------+------+-----------+
+| drv-1       | cccaeba | route-drv and   | -       | -       | -       | -        | 0    | 942,506   |
+|             |         | finish: 5       |         |         |         |          |      |           |
+|             |         | drivers         |         |         |         |          |      |           |
+|             |         | upsized, 1      |         |         |         |          |      |           |
+|             |         | split, setup by |         |         |         |          |      |           |
+|             |         | sizing; flow's  |         |         |         |          |      |           |
+|             |         | own extraction  |         |         |         |          |      |           |
+|             |         | 0.717 / 0.012;  |         |         |         |          |      |           |
+|             |         | sign-off        |         |         |         |          |      |           |
+|             |         | figures in      |         |         |         |          |      |           |
+|             |         | signoff-4       |         |         |         |          |      |           |
++-------------+---------+-----------------+---------+---------+---------+----------+------+-----------+
 
 Whole sign-off runs:
 
@@ -201,6 +243,25 @@ Checks of the sign-off command on the sources:
 +-------------+---------+------------------------------------------------------------------------+
 | fp-bad-1    | 02245ac | floorplan check with the target set to 53% in a scratch copy of the    |
 |             |         | block's settings: utilization fails (51.5% against 53% within 1 point) |
++-------------+---------+------------------------------------------------------------------------+
+| function-2  | 51623d2 | lock, design, bench, coverage and mutants pass (sign-off command       |
+|             |         | 1.6d); mutants 2 of 2 items, survivors 1 and 9 as in the verification  |
+|             |         | notes                                                                  |
++-------------+---------+------------------------------------------------------------------------+
+| fourstate-3 | 51623d2 | make fourstate on the RTL: FOURSTATE PASS, no control output unknown   |
+|             |         | or floating from the first clock in reset to 3,000 ns                  |
++-------------+---------+------------------------------------------------------------------------+
+| fullframe-3 | 51623d2 | make fullframe: BENCH PASS, 4,085,760 enhanced and 8,171,520 passed    |
+|             |         | beats match the model, 4,560 output lines                              |
++-------------+---------+------------------------------------------------------------------------+
+| clock-t2    | cccaeba | clock report on the route-trim database of trim-2 with its sign-off    |
+|             |         | parasitics: the figures of trim-1 to the picosecond at both corners    |
+|             |         | (runs/clock_closure.rst)                                               |
++-------------+---------+------------------------------------------------------------------------+
+| path-t2     | cccaeba | worst setup path of the route-eco database on sign-off's parasitics:   |
+|             |         | lane 0 section 1, y[2]_reg through fanout20504 (sg13g2_buf_1, 10       |
+|             |         | loads, 1.305 ns, 1.52 ns slew), launch clock 2.600 ns against capture  |
+|             |         | 2.265 ns, -0.299 ns                                                    |
 +-------------+---------+------------------------------------------------------------------------+
 
 The records beside this table describe the runs: the section trial, the sizing from the first
