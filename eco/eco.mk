@@ -32,8 +32,8 @@ eco120-round2: eco120-round1
 	$(call stage,round2.odb,$(ECO_BUILD)/round1.odb $(ECO_COMMON) eco/round2.tcl,$(OPENROAD) eco/round2.tcl)
 
 eco120-finish: eco120-round$(ECO_LAST_ROUND)
-	$(call stage,5_3_eco.odb,$(ECO_BUILD)/round$(ECO_LAST_ROUND).odb,cp $(ECO_BUILD)/round$(ECO_LAST_ROUND).odb $(ECO_BUILD)/5_3_eco.odb)
-	$(call stage,6_final.odb,$(ECO_BUILD)/5_3_eco.odb $(BACKEND_COMMON) $(FLOW_LIB)/finish.tcl eco/finish.tcl,$(OPENROAD) eco/finish.tcl)
+	$(call stage,5_6_drv.odb,$(ECO_BUILD)/round$(ECO_LAST_ROUND).odb,cp $(ECO_BUILD)/round$(ECO_LAST_ROUND).odb $(ECO_BUILD)/5_6_drv.odb)
+	$(call stage,6_final.odb,$(ECO_BUILD)/5_6_drv.odb $(BACKEND_COMMON) $(FLOW_LIB)/finish.tcl eco/finish.tcl,$(OPENROAD) eco/finish.tcl)
 
 # CHECKS
 # The rules that [frozen] can't express: at most 4% of the base's instances

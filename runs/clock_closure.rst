@@ -75,12 +75,64 @@ from a lead of 0.497 ns to -0.151 ns for a chain that the table puts at 0.23 ns.
 end of a long wire from its source buffer is much slower than the table, which was measured on short
 nets at the tree stage.
 
+The closing database
+--------------------
+
+The rebuild in an empty build (runs rebuild-1 to drv-1) repeated trim-1's clock to the picosecond
+(run clock-t2), and route-hold and route-drv left the tree alone. The project's clock report on the
+closing database with the parasitics of run signoff-4 (make own-checks)::
+
+    PASS  clk insertion      2.488 ns from the clk pin to the mean register arrival (at most 2.7)
+    FAIL  clk register band  registers from -0.217 to +0.348 ns of the mean (within 0.25)
+    PASS  clk skew           register arrivals spread over 0.565 ns, 2.272 to 2.837 (at most 0.6)
+    FAIL  SRAM offset        g_bank[4].u_bank.u_sram.u_macro/A_CLK at 2.369 ns, 0.119 ns ahead of the mean (0.15 to 0.35)
+    FAIL  SRAM offset        g_bank[6].u_bank.u_sram.u_macro/A_CLK at 2.384 ns, 0.105 ns ahead of the mean (0.15 to 0.35)
+    FAIL  SRAM offset        u_colsum.u_macro/A_CLK at 2.635 ns, -0.147 ns ahead of the mean (0.15 to 0.35)
+    FAIL  clk spread         SRAM pins and registers spread over 0.657 ns (at most 0.6)
+
+At the fast corner the register band (-0.107 to +0.225 ns), skew (0.332 ns) and spread (0.379 ns)
+pass, and banks 0, 2, 4 and 6 and the column-sum SRAM lead by 0.057, 0.056, 0.017, 0.005 and -0.136
+ns against the fast window's 0.06 to 0.35 ns. The sign-off command's own clock check passes on the
+same database (run signoff-4: port skew 0.114 ns at the slow corner, clock skew 0.535 ns).
+
+Where the late arrivals come from
+---------------------------------
+
+Run clock-f1 traced the clock paths on the closing database with the slow parasitics of signoff-4
+(cell, arrival at its output, input slew, the net it drives and the driver's place in um)::
+
+    u_colsum.u_macro/A_CLK        sram_clock_m6_r2_1   sg13g2_buf_2   at 2.635 slew 0.190  (87, 435)
+    sram_clock_m6_r2_1/A          sram_clock_m6_r2_0   sg13g2_buf_4   at 2.424 slew 0.054  (86, 427)
+    sram_clock_m6_r2_0/A          sram_clock_source_0  sg13g2_buf_16  at 2.135 slew 0.392  (586, 1323)
+    sram_clock_source_0/A         clkbuf_leaf_1_...    sg13g2_buf_16  at 1.757 slew 0.138  (574, 1327)
+
+    bank_address[16]_reg/CLK      clkbuf_leaf_146_...  sg13g2_buf_16  at 2.837 slew 0.055  (2185, 1342)
+    clkbuf_leaf_146_.../A         clkbuf_7_95__f_...   sg13g2_buf_16  at 2.578 slew 0.422  (2177, 567)
+
+- The source buffers of banks 0, 2, 4 and 6 and of the column-sum SRAM all stand at about (586, 1327),
+  at the top of the west column, because the tree stage asks for a source net that leads the mean by
+  0.275 + 0.15 + 0.42 ns (lead, source buffer and the least chain), and only that leaf net and its
+  twin at the top of the east column lead by that much. Their wires then run 500 to 1,400 um down
+  and across the SRAM column, and the first chain cell at the end of such a wire sees 0.39 ns of
+  input slew: the column-sum SRAM's sg13g2_buf_4 took 0.289 ns and its sg13g2_buf_2 0.211 ns, against
+  0.125 and 0.105 ns in the chain table, so route-trim's chain of 0.23 ns took 0.64 ns.
+- The latest registers, the bank address registers in the north-east channel, hang on a leaf buffer
+  fed over a 775 um wire up the east column from (2177, 567); its input slew is 0.422 ns and the leaf
+  buffer takes 0.255 ns, so that leaf arrives about 0.1 ns beyond the band.
+
+The next attempt follows from this: source each SRAM from an ungated tree net in its own channel,
+which needs a shorter least chain (the derived window of 0.15 to 0.35 ns leaves room for the coarser
+steps of short chains), and feed the north-east bank-port leaves from a tree net in that channel
+rather than across the column. Both are tree-stage changes and need a rebuild from the tree.
+
 What is left
 ------------
 
 The cause is the same in all three attempts: clock nets that cross the bank block over the SRAMs are
-estimated at a third of their routed capacitance, and every trim measures a change only after it is
-routed. Feeding the SRAM chains and the far gates from buffers inside the channels, so that no clock
-wire crosses a macro, would remove it. That needs a tree stage change and a full rebuild from the
-tree, which this revision did not get. The band and the SRAM offsets stay in signoff/pending with the
-figures of the closing database (runs.rst, rows own-final).
+estimated well below their routed capacitance, and every trim measures a change only after it is
+routed. Feeding the SRAM chains and the far leaves from tree nets inside the channels, so that no
+clock wire crosses a macro, would remove it. That is a tree-stage change and needs a rebuild from the
+tree, which the release does not carry. The register band, the SRAM offsets and the spread of all clk
+sinks stay in signoff/pending with the figures of the closing database (run own-1). They are targets
+of the specification's clock plan; the sign-off command's timing, clock and electrical checks pass
+with them (signoff-4).
