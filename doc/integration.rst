@@ -4,11 +4,10 @@ Integration notes
 ``msr`` is placed in the pixel path between the demosaic and the scaler as one hard block of
 2,612.0 by 1,632.5 um. It takes the video stream on its west edge and sends it on from its east edge,
 with APB, clocks, resets and test pins on the south edge. These notes give what the SoC has to provide
-and what it gets. Figures come from run views-1 (``make handoff`` and ``make check-views`` on the
-routed 115.2 MHz database, output in ``build/msr/views``) unless another run is named. Run signoff-2
-is the last whole sign-off run of the same database.
-
-The block is not signed off yet. The open items are listed at the end.
+and what it gets. Figures come from run views-2 (``make handoff`` and ``make check-views`` on the
+routed 115.2 MHz database of release 1.0, output in ``build/msr/views``) unless another run is named.
+Run signoff-4 is the whole sign-off run of the same database, with the verdict SIGNOFF PASS. The open
+items are listed at the end.
 
 Views
 -----
@@ -52,8 +51,8 @@ and ``ihp-sg13g2.min.magic.rules``). Sign-off does not use them, so the views do
 
 The timing views are written with the same cell Liberty as sign-off, which is the flow platform's
 revision 0.1.3 of the kit's library. The SRAM views are the kit's. Timed this way, the view sessions
-give exactly the slacks of run signoff-2 (setup +0.651, +3.007 and +3.539 ns, hold +0.229, +0.120
-and +0.046 ns at the slow, typical and fast corners).
+give exactly the slacks of run signoff-4 (setup +0.682, +2.899 and +3.463 ns, hold +0.219, +0.138
+and +0.080 ns at the slow, typical and fast corners).
 
 The SDC files are written from the session, so the mean-arrival reference of every port budget is
 resolved to a register clock pin (``-reference_pin``), and they need nothing but an SDC reader.
@@ -85,7 +84,7 @@ side.
 +---------+-----------------------+-----------------------+----------------------+----------------------+
 | Corner  | Input setup, worst    | Input hold, worst     | Output late, worst   | Output early, worst  |
 +=========+=======================+=======================+======================+======================+
-| slow    | -18.9 ps (pwdata[5])  | +20.0 ps              | -0.5 ps              | -0.4 ps              |
+| slow    | -18.9 ps (pwdata[12]) | +19.9 ps              | -0.5 ps              | -0.4 ps              |
 |         |                       | (s_axis_tdata[4])     |                      |                      |
 +---------+-----------------------+-----------------------+----------------------+----------------------+
 | typical | -9.7 ps               | +10.8 ps              | -0.4 ps              | -0.3 ps              |
@@ -131,21 +130,21 @@ the demosaic and the scaler against these figures.
 
 +---------+-------------------+----------------------+----------------------+-------------------+
 | Corner  | clk insertion     | clk insertion,       | Earliest and latest  | pclk insertion    |
-|         | (mean)            | signoff-2            | clock pin in the     | (mean)            |
+|         | (mean)            | signoff-4            | clock pin in the     | (mean)            |
 |         |                   |                      | view                 |                   |
 +=========+===================+======================+======================+===================+
-| slow    | 2.337 ns          | 2.337 ns             | 1.836 to 2.670 ns    | 0.647 ns          |
+| slow    | 2.344 ns          | 2.344 ns             | 2.004 to 2.621 ns    | 0.644 ns          |
 +---------+-------------------+----------------------+----------------------+-------------------+
-| typical | 1.521 ns          | 1.521 ns             | 1.210 to 1.794 ns    | 0.412 ns          |
+| typical | 1.526 ns          | 1.526 ns             | 1.303 to 1.754 ns    | 0.410 ns          |
 +---------+-------------------+----------------------+----------------------+-------------------+
-| fast    | 1.070 ns          | 1.070 ns             | 0.861 to 1.304 ns    | 0.277 ns          |
+| fast    | 1.074 ns          | 1.074 ns             | 0.913 to 1.268 ns    | 0.276 ns          |
 +---------+-------------------+----------------------+----------------------+-------------------+
 
 The earliest and latest clock pins are the view's ``min_clock_tree_path`` and ``max_clock_tree_path``
-arcs for a rising clk, without derates or driver. They span the SRAM clock pins, which are placed
-ahead of the registers, as well as the registers. The specification's cap of 2.7 ns holds: the
-project's clock report gives 2.431 ns with the late derate at the slow corner, and the register skew is
-0.585 ns (run signoff-2).
+arcs for a rising clk, without derates or driver, at the first input slew of their tables. They span
+the SRAM clock pins, which are placed ahead of the registers, as well as the registers. The
+specification's cap of 2.7 ns holds: the project's clock report gives 2.488 ns with the late derate at
+the slow corner, and the register skew is 0.565 ns (run own-1).
 
 pclk is asynchronous to clk. Every path between them is bounded by an 8.0 ns maximum delay and passes
 through a two-flop synchronizer or is held stable by a handshake. The pixel latency is exactly 24
@@ -159,8 +158,8 @@ Every data port is registered at the pins. Delays count from the mean clock arri
 registers, so the reference moves with the insertion above at each corner. An input delay of 3.3 ns
 means that the data reaches the pin at most 3.3 ns after the clock edge reaches that mean arrival.
 The written SDC names the register whose arrival is nearest the mean at the typical corner as the
-reference pin (``u_histogram.g_bin[61].count[2]_reg/CLK`` for clk and ``u_regs.staged[61]_reg/CLK``
-for pclk in views-1).
+reference pin (``u_histogram.g_bin[59].count[15]_reg/CLK`` for clk and
+``u_config_cdc.transfer[78]_reg/CLK`` for pclk in views-2).
 
 +-----------------------------------------+-------+-------------------+-------------------+
 | Ports                                   | Clock | Input delay,      | Output delay,     |
@@ -202,9 +201,9 @@ TopMetal2 straps at that pitch or closer and connect at every crossing, or the b
 holds.
 
 The specification's limit of 3% per rail covers the whole chip, and the drops of the levels add. The
-block takes 0.13% (1.58 mV of 1.20 V, at the typical corner and 47.4 mW, run signoff-2) from the
-crossings to its cells. The SoC's drop from the pads to the crossings must therefore stay within the
-remaining 2.87% (34.4 mV).
+block takes 0.12% (1.42 mV of 1.20 V on VDD and 1.27 mV on VSS, at the typical corner and 47.3 mW,
+run signoff-4) from the crossings to its cells. The SoC's drop from the pads to the crossings must
+therefore stay within the remaining 2.88% (34.5 mV).
 
 Resets
 ------
@@ -232,8 +231,8 @@ Test
 ----
 
 For scan, drive test_mode and scan_en high and shift at 25 MHz. Every clock gate is open while scan_en
-is high. The chain lengths below were traced on the hand-off netlist of views-1
-(``tests/scan/chains.py``).
+is high. The chain lengths below were traced on the netlist of the release database
+(``tests/scan/chains.py``, run scan-2).
 
 +-------+-------------+--------------+-------+-------+
 | Chain | Input       | Output       | Clock | Flops |
@@ -246,7 +245,7 @@ is high. The chain lengths below were traced on the hand-off netlist of views-1
 +-------+-------------+--------------+-------+-------+
 
 No chain is inverting, and all 6,538 scan flops are on the chains. The shift simulation through every
-chain passed on the final netlist in run signoff-2.
+chain passed on the final netlist in run scan-2.
 
 The 120 MHz revision
 --------------------
@@ -262,13 +261,13 @@ the ECO has its own. Its figures replace the ones above once it is built.
 Open items
 ----------
 
-- The block is not signed off. Sign-off lists 7 slew and 4 capacitance misses at the slow corner
-  (worst 0.727 ns against 0.595 ns at an SRAM data pin, 344 fF against 300 fF).
-- Registers lie -0.209 to +0.376 ns around the mean clock arrival against 0.25 ns, and five of nine
-  SRAM clock pins lie outside 0.25 to 0.30 ns ahead of it (run signoff-2). The SoC balances against the
-  mean insertion above.
-- The kit's extra DRC rules run apart from the main sign-off run.
+- The project's clock report misses three of its targets on the routed database (run own-1): at the
+  slow corner registers lie -0.217 to +0.348 ns around the mean clock arrival against 0.25 ns, all clk
+  sinks spread over 0.657 ns against 0.6 ns, and three SRAM clock pins lie outside the slow window of
+  0.15 to 0.35 ns ahead of the mean (five outside the fast window). Sign-off's timing and clock checks
+  pass with them. The SoC balances against the mean insertion above.
+- The kit's extra DRC rules have no verdict on the release GDS (signoff/pending, row extra_drc).
 - The Liberty views hold no shift-mode arcs.
-- The input arcs ignore the driver's slew, and at the slow corner their hold figure reaches the 20 ps
-  tolerance.
+- The input arcs ignore the driver's slew, and at the slow corner their hold figure is 0.1 ps inside
+  the 20 ps tolerance.
 - The views have not been read by the SoC's own tools. Only OpenSTA has read them here.

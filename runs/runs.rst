@@ -163,6 +163,13 @@ Whole sign-off runs:
 |             |         | SIGNOFF OPEN, 27 checks pass, electrical open; lock N/A in the clone   |
 |             |         | (it passed in the working tree); runs/signoff.csv is this run's output |
 +-------------+---------+------------------------------------------------------------------------+
+| signoff-4   | 9bfde36 | the rebuilt closing database (drv-1), run with --record from the       |
+|             |         | working tree of 9bfde36: SIGNOFF PASS, 29 checks pass (frozen,         |
+|             |         | rebuilt, levels, faults and record not applicable); setup +0.682 ns    |
+|             |         | (func, slow), hold +0.080 ns (fast), electrical 19 of 19, DRC 0        |
+|             |         | markers without the extra rules, LVS passes, IR 0.12%, 47.3 mW; about  |
+|             |         | 16 minutes at -j 7                                                     |
++-------------+---------+------------------------------------------------------------------------+
 
 Hand-off views, on the signoff-2 database:
 
@@ -184,6 +191,10 @@ Hand-off views, on the signoff-2 database:
 +-------------+---------+------------------------------------------------------------------------+
 | views-copy  | 5edc89b | the same targets on a copy of the database under build/msr_copy        |
 |             |         | (VIEW_DB, VIEW_OUT): PASS, views identical to views-1                  |
++-------------+---------+------------------------------------------------------------------------+
+| views-2     | 9bfde36 | make check-views on the signoff-4 database: PASS at every corner       |
+|             |         | within 20 ps, worst +19.9 ps (slow input hold); view sessions repeat   |
+|             |         | signoff-4's slacks                                                     |
 +-------------+---------+------------------------------------------------------------------------+
 
 Checks of the sign-off command on the sources:
@@ -262,6 +273,29 @@ Checks of the sign-off command on the sources:
 |             |         | lane 0 section 1, y[2]_reg through fanout20504 (sg13g2_buf_1, 10       |
 |             |         | loads, 1.305 ns, 1.52 ns slew), launch clock 2.600 ns against capture  |
 |             |         | 2.265 ns, -0.299 ns                                                    |
++-------------+---------+------------------------------------------------------------------------+
+| own-1       | 9bfde36 | make own-checks on the signoff-4 database with its parasitics:         |
+|             |         | floorplan check passes (51.5%, 1.600:1); clock report fails at both    |
+|             |         | corners: slow band -0.217 to +0.348 ns, spread 0.657 ns, SRAM leads of |
+|             |         | banks 4 and 6 and the column-sum SRAM 0.119, 0.105, -0.147 ns; fast    |
+|             |         | band, skew and spread pass, five SRAM leads outside 0.06 to 0.35 ns;   |
+|             |         | slack at 8.333 ns +0.370 ns (flow extraction, kit Liberty)             |
++-------------+---------+------------------------------------------------------------------------+
+| clock-f1    | 9bfde36 | clock paths of the SRAM pins and of the latest and earliest sinks      |
+|             |         | traced on the signoff-4 database with its slow parasitics              |
+|             |         | (runs/clock_closure.rst)                                               |
++-------------+---------+------------------------------------------------------------------------+
+| scan-2      | 9bfde36 | make scan-sim on the signoff-4 database: SCAN PASS, chains of 886, 887 |
+|             |         | (six) and 330 flops, none inverting                                    |
++-------------+---------+------------------------------------------------------------------------+
+| extra-1     | 2377a0a | kit's extra DRC rules on the signoff-2 GDS (msr_extra.toml, -j 4):     |
+|             |         | front, back and well decks and tiles 0, 1, 2, 3 and 5 ended with no    |
+|             |         | marker (tile 0 after about 3 h 14 min); tile 4 still running after 4 h |
+|             |         | 20 min when the session ended; no verdict; its logs were lost with     |
+|             |         | that machine                                                           |
++-------------+---------+------------------------------------------------------------------------+
+| extra-2     | 9bfde36 | the same on the signoff-4 GDS, started beside the release runs; it had |
+|             |         | not ended when the release was made (signoff/pending, extra_drc)       |
 +-------------+---------+------------------------------------------------------------------------+
 
 The records beside this table describe the runs: the section trial, the sizing from the first
