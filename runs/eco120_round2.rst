@@ -1,37 +1,46 @@
 120 MHz ECO, round 2
 ====================
 
-Round 2 takes on one path. After round 1 the sign-off command read hold at the fast corner as
-+0.046 ns on scan_in[6] to u_engine.write_address_delay[38]_reg/SCD, in both modes, 4 ps under the
-0.05 ns margin. Round 1's hold repair left that endpoint because its own timing read it at 0.05 ns.
-The flow times with the kit's Liberty (revision 0.1.4) and sign-off times with the flow platform's
-copy (revision 0.1.3), and at the fast corner the kit's figures for this path read a few ps better. Round 2
-therefore repairs hold with a 0.07 ns margin. Every other setting is as in round 1.
+Round 2 starts from round1.odb and reads the sign-off command's parasitics of it. Fast-corner hold
+stood at +0.051 ns, 1 ps over the 0.05 ns margin, and the flow's copy of the kit's cell Liberty
+(revision 0.1.4) reads a few ps better on such paths than the copy that sign-off times with (revision
+0.1.3). The round therefore repairs hold with a 0.07 ns margin; every other setting is round 1's::
 
-The round read sign-off's parasitics of round1.odb (build/msr_eco120/parasitics_2)::
+    eco120_round2: before, on round1.odb, slow setup 0.113 ns ... fast ... hold 0.051 ns, 0 slew and 0 capacitance misses
+    eco120_round2: after hold repair, new nets without parasitics, slow setup 0.222 ns ... typ ... hold 0.147 ns, fast ... hold 0.070 ns, 0 slew and 0 capacitance misses
+    eco120_round2: instances against round1.odb: added 39 resized 0 moved 36 removed 0
+    eco120_round2: 0 router violations, 0 nets break the antenna rules after 1 diode rounds
 
-    eco120_round2: before, on round1.odb, slow setup 0.131 ns ... hold 0.185 ns, typ ... hold 0.101 ns, fast ... hold 0.049 ns, 0 slew and 0 capacitance misses
-    eco120_round2: after hold repair, new nets without parasitics, slow setup 0.131 ns ... hold 0.185 ns, typ ... hold 0.132 ns, fast ... hold 0.070 ns, 0 slew and 0 capacitance misses
-    eco120_round2: instances against round1.odb: added 66 resized 0 moved 0 removed 0
+The 0.07 ns margin brought 39 sg13g2_dlygate4sd3_1 delay cells (build/msr_eco120/reports/round2_changes.txt),
+and legalization moved 36 cells beside them. No setup path was under the 0.1 ns margin and no slew or capacitance limit was
+missed, so nothing else changed. Over both rounds (``make eco120-check`` on round2.odb and on the
+finished database)::
 
-No slew or capacitance miss and no setup path below the 0.1 ns margin was left, so only hold changed.
-The 0.07 ns margin reaches 66 endpoints at the fast corner, each of which got an
-sg13g2_dlygate4sd3_1. The round's own timing read 0.049 ns on the endpoint above, so a margin of 0.05 ns
-would have repaired only that one. With round 1, 91 of 58,365 instances (0.16%) differ from the base.
+    PASS  changes        84 of 58685 instances changed or moved (0.14%, at most 4.0%): 46 added, 0 removed, 2 resized, 37 moved
+    PASS  registers      6538 registers, 0 added (), 0 removed ()
+    PASS  clock_topology 1583 clock nets, 2004 clock cells, 0 differences
+    PASS  clock_cells    0 clock cells resized, 0 given another function
 
-The first detailed route after the edits ended with 0 violations and one net over the antenna ratio
-(the net on ANTENNA_310/A). A diode round added a diode there and routed again, and that pass also ended
-with 0 violations and one net over the ratio::
+Sign-off
+--------
 
-    eco120_round2: route pass 0, 0 router violations, 1 nets break the antenna rules
-    eco120_round2: route pass 1, 0 router violations, 1 nets break the antenna rules
+The finish step wrote build/msr_eco120/6_final at 8.333 ns, and the whole sign-off run of
+signoff/msr_eco120.toml on it (run eco120-so-1) gave SIGNOFF PASS with 30 checks, frozen among
+them (ports, logic, clock tree, pins, pin order and outline: 0 changes), and the goal period_ns of
+8.333 at most. Its functional-mode slacks, against the base's in signoff-4 at 8.680 ns:
 
-Not yet known
--------------
++--------+---------------------+---------------------+---------------------+---------------------+
+| Corner | Setup, base at      | Setup, ECO at       | Hold, base          | Hold, ECO           |
+|        | 8.680 ns            | 8.333 ns            |                     |                     |
++========+=====================+=====================+=====================+=====================+
+| slow   | +0.682              | +0.508              | +0.219              | +0.264              |
++--------+---------------------+---------------------+---------------------+---------------------+
+| typ    | +2.899              | +2.551              | +0.138              | +0.176              |
++--------+---------------------+---------------------+---------------------+---------------------+
+| fast   | +3.463              | +3.115              | +0.080              | +0.094              |
++--------+---------------------+---------------------+---------------------+---------------------+
 
-This record was written while the round was in its third route pass. Each pass routes again the
-1,517 nets whose wires the router can't read back, which took about 10 minutes on a loaded machine.
-The round gives up after five diode rounds, and a net still over the ratio then remains for
-the antenna check. Still to be measured: the round's run time, its database, its sign-off run
-(`make eco120-signoff-round2`: equiv, frozen, slack, electrical) and the finish step on it. Until then
-round 1 is the last ECO database with sign-off figures (runs/eco120_round1.rst).
+TNS is 0 in both modes at every corner. The worst setup path at the slow corner is lane 0 section 1's
+recursion loop (y[2]_reg to sum_stage[20]_reg), and the worst hold at the fast corner is lane 2
+section 1's y[14]_reg into bank 6's A_DIN[62]. Slew, capacitance and fanout pass (19 of 19), DRC
+without the extra rules and LVS pass, IR drop is 0.12% and power 49.2 mW on the workload at 8.333 ns.
