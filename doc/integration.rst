@@ -250,13 +250,32 @@ chain passed on the final netlist in run scan-2.
 The 120 MHz revision
 --------------------
 
-The ECO database gets its views from the same target::
+The ECO database gets its views from the same targets, with its own sign-off configuration for the
+parasitics (``make eco120-views`` runs both)::
 
-    make handoff VIEW_DB=build/msr_eco120/6_final.odb VIEW_OUT=build/msr_eco120/views VIEW_CLK_PERIOD=8.333
-    make check-views VIEW_DB=build/msr_eco120/6_final.odb VIEW_OUT=build/msr_eco120/views VIEW_CLK_PERIOD=8.333
+    make handoff VIEW_DB=build/msr_eco120/6_final.odb VIEW_OUT=build/msr_eco120/views VIEW_CLK_PERIOD=8.333 \
+      VIEW_SIGNOFF=signoff/msr_eco120.toml VIEW_SIGNOFF_ARGS="-D database=build/msr_eco120/6_final"
 
-``VIEW_SIGNOFF`` and ``VIEW_SIGNOFF_ARGS`` name another sign-off configuration for the parasitics where
-the ECO has its own. Its figures replace the ones above once it is built.
+Its pins, supply straps, scan chains, resets and port budgets are those above: the ECO keeps the
+ports, pins, outline, logic and clock topology (sign-off's frozen check, run eco120-so-1); 84 of the
+base's 58,685 instances are added, resized or moved, among them 40 hold delay cells. Its clock figures and slacks differ a little
+(run views-3, on the signoff configuration of the ECO):
+
++---------+-------------------+------------------+------------------+-------------------+
+| Corner  | clk insertion     | Setup at         | Hold             | pclk insertion    |
+|         | (mean)            | 8.333 ns         |                  | (mean)            |
++=========+===================+==================+==================+===================+
+| slow    | 2.343 ns          | +0.508 ns        | +0.264 ns        | 0.644 ns          |
++---------+-------------------+------------------+------------------+-------------------+
+| typical | 1.525 ns          | +2.551 ns        | +0.176 ns        | 0.410 ns          |
++---------+-------------------+------------------+------------------+-------------------+
+| fast    | 1.074 ns          | +3.115 ns        | +0.094 ns        | 0.276 ns          |
++---------+-------------------+------------------+------------------+-------------------+
+
+Each Liberty view of the ECO matches flat timing within the 20 ps tolerance (``make eco120-views``,
+run views-3): worst -19.7 ps input setup and +19.9 ps input hold at the slow corner, and under 12 ps
+at the typical and fast corners. Static drop is 0.12% (1.48 mV on VDD) and power 49.2 mW on the
+workload at 8.333 ns (run eco120-so-1).
 
 Open items
 ----------

@@ -478,7 +478,10 @@ Timing plan
   that database. A round resizes cells on setup paths, which also speeds up the hold paths through
   them, and reroutes the nets that change. The clock round of run eco-1 alone moved the worst hold
   at the fast corner by 7 ps. The rounds therefore keep 50 ps, and each round repairs hold again
-  with that margin.
+  with that margin. The last 120 MHz round repairs with 70 ps: the flow times with the kit's cell
+  Liberty (revision 0.1.4), which reads fast-corner hold a few ps better than the copy that sign-off
+  times with (revision 0.1.3), and a 50 ps repair left one endpoint at +0.046 ns in sign-off on an
+  earlier base (run eco120-r1). The released 120 MHz database keeps +0.094 ns (run eco120-so-1).
 - Hold buffers may take setup slack only down to 0.40 ns at 8.680 ns, which is 0.347 ns for the
   shorter period and 50 ps to spare, so the closing database keeps positive setup at 8.333 ns.
 - Every port is registered at the pin. APB reads return data from a register one cycle after the

@@ -170,6 +170,12 @@ Whole sign-off runs:
 |             |         | markers without the extra rules, LVS passes, IR 0.12%, 47.3 mW; about  |
 |             |         | 16 minutes at -j 7                                                     |
 +-------------+---------+------------------------------------------------------------------------+
+| eco120-so-1 | fee723f | signoff/msr_eco120.toml on the 120 MHz database of rounds 1 and 2 (-D  |
+|             |         | base=build/msr/6_final.odb, --record): SIGNOFF PASS, 30 checks pass,   |
+|             |         | frozen keeps 0 changes, goal period_ns 8.333; setup +0.508 ns (func,   |
+|             |         | slow), hold +0.094 ns (fast), electrical 19 of 19, DRC 0 markers       |
+|             |         | without the extra rules, LVS passes, IR 0.12%, 49.2 mW                 |
++-------------+---------+------------------------------------------------------------------------+
 
 Hand-off views, on the signoff-2 database:
 
@@ -195,6 +201,10 @@ Hand-off views, on the signoff-2 database:
 | views-2     | 9bfde36 | make check-views on the signoff-4 database: PASS at every corner       |
 |             |         | within 20 ps, worst +19.9 ps (slow input hold); view sessions repeat   |
 |             |         | signoff-4's slacks                                                     |
++-------------+---------+------------------------------------------------------------------------+
+| views-3     | 7ea37ab | make eco120-views on the 120 MHz database: PASS at every corner within |
+|             |         | 20 ps, worst -19.7 ps (slow input setup) and +19.9 ps (slow input      |
+|             |         | hold); view sessions repeat eco120-so-1's slacks                       |
 +-------------+---------+------------------------------------------------------------------------+
 
 Checks of the sign-off command on the sources:
@@ -296,6 +306,28 @@ Checks of the sign-off command on the sources:
 +-------------+---------+------------------------------------------------------------------------+
 | extra-2     | 9bfde36 | the same on the signoff-4 GDS, started beside the release runs; it had |
 |             |         | not ended when the release was made (signoff/pending, extra_drc)       |
++-------------+---------+------------------------------------------------------------------------+
+| eco-check-2 | 7ea37ab | make eco120-check on round1.odb, round2.odb and the final 120 MHz      |
+|             |         | database against the signoff-4 base: PASS, 4 and then 84 of 58,685     |
+|             |         | instances changed or moved (0.14%), 0 registers added, 1,583 clock     |
+|             |         | nets with 0 differences, 0 clock cells of another function             |
++-------------+---------+------------------------------------------------------------------------+
+| eco-fault-2 | 7ea37ab | make eco120-check-fault on the signoff-4 base: the bad database fails  |
+|             |         | all four items (2,937 instances or 5.00%, one register added, two      |
+|             |         | clock net differences, one clock cell of another function)             |
++-------------+---------+------------------------------------------------------------------------+
+| own-eco-1   | 7ea37ab | make eco120-own-checks: clock report fails as own-1 does (slow band    |
+|             |         | -0.216 to +0.349 ns, spread 0.653 ns, three SRAM leads outside the     |
+|             |         | slow window, five outside the fast one); ECO rules pass; slack at      |
+|             |         | 8.333 ns +0.455 ns (flow extraction, kit Liberty)                      |
++-------------+---------+------------------------------------------------------------------------+
+| fourstate-  | 7ea37ab | make fourstate-netlist on the synthesized netlist: FOURSTATE PASS      |
+| n3          |         |                                                                        |
++-------------+---------+------------------------------------------------------------------------+
+| clock-r5    | 7ea37ab | project's clock report on the rebuilt 5_route.odb, extracted with the  |
+|             |         | kit's nominal rules, before any trim: band -0.221 to +0.375 ns, SRAM   |
+|             |         | leads -0.048 to +0.212 ns, five of nine outside the slow window; the   |
+|             |         | reference for run tree-try-1                                           |
 +-------------+---------+------------------------------------------------------------------------+
 
 The records beside this table describe the runs: the section trial, the sizing from the first

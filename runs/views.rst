@@ -95,3 +95,25 @@ Not checked
 - The shift mode has no Liberty view, and the shift SDC was not timed against anything but its own
   session (setup +2.666 ns, hold +0.120 ns at typical).
 - The 120 MHz ECO database does not exist yet, so its views are not built.
+
+Release views (views-2 and views-3)
+-----------------------------------
+
+The same targets on the release databases. ``make check-views`` on the signoff-4 base and
+``make eco120-views`` on the 120 MHz database, each with the parasitics of its own configuration::
+
+    PASS  views slow: input setup worst difference -0.0189 ns at pwdata[12] (flat 0.6184 ns), tolerance 0.020 ns
+    PASS  views slow: input hold worst difference +0.0199 ns at s_axis_tdata[4] (flat 1.2035 ns), tolerance 0.020 ns
+    PASS  views typ: input hold worst difference +0.0108 ns at s_axis_tdata[4] (flat 0.8201 ns), tolerance 0.020 ns
+    PASS  views fast: input hold worst difference +0.0055 ns at s_axis_tdata[4] (flat 0.6142 ns), tolerance 0.020 ns
+
+    PASS  views slow: input setup worst difference -0.0197 ns at s_axis_tuser (flat -0.7831 ns), tolerance 0.020 ns
+    PASS  views slow: input hold worst difference +0.0199 ns at s_axis_tdata[4] (flat 1.2035 ns), tolerance 0.020 ns
+    PASS  views typ: input setup worst difference -0.0106 ns at s_axis_tuser (flat -0.5833 ns), tolerance 0.020 ns
+    PASS  views fast: input setup worst difference -0.0058 ns at s_axis_tuser (flat -0.4654 ns), tolerance 0.020 ns
+
+The first block is the base (views-2), the second the 120 MHz revision (views-3). Output differences
+stay under 1 ps at every corner in both. Each view session repeats its sign-off run's slacks (setup
++0.682 and +0.508 ns at the slow corner, hold +0.080 and +0.094 ns at the fast one). The slow
+corner's input figures sit within 0.3 ps of the 20 ps tolerance in both revisions, since the views'
+input arcs ignore the driver's slew; that weakness is listed in the integration notes.

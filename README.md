@@ -4,61 +4,91 @@ Quayside-MSR is the multi-scale retinex enhancer of a low-light surveillance cam
 between the demosaic and the scaler, takes 36-bit RGB video at one pixel per clock over AXI4-Stream,
 enhances it against three surrounds of log luma computed from the previous frame, restores color
 from the previous frame's percentiles, and sends 12-bit linear RGB on after exactly 24 clocks. The
-block `msr` is one flat level in IHP SG13G2 with nine SRAMs, closed at a 115.2 MHz pixel clock and
-planned for 120 MHz by timing ECO.
+block `msr` is one flat level in IHP SG13G2 with nine SRAMs, in two revisions: the base at a
+115.2 MHz pixel clock (8.680 ns) and a 120.0 MHz revision (8.333 ns) made by timing ECO on the base's
+routed database.
 
-![Routed msr, run signoff-2](runs/final.png)
+## Release 1.0
 
-The eight 512x64 node banks stand in two columns of four at the core's west and east edges, facing
-two channels whose halves open into the spine between the columns. The spine holds the surround
-engine and the bank ports. The column-sum SRAM sits below the west column, and the pixel path runs
-along the south band from the west pins to the east pins.
+**Both revisions are signed off.** `signoff run signoff/msr.toml` gave SIGNOFF PASS on the base
+(run signoff-4, 29 checks, recorded in `runs/signoff.csv`), and `signoff run signoff/msr_eco120.toml`
+gave SIGNOFF PASS on the 120 MHz database (run eco120-so-1, 30 checks, its frozen keeps among them).
+RELEASE_RUNS
 
-**The block is not signed off.** The last full run (signoff-2) rebuilt every stage in a clean clone,
-ran the post-route ECO and the sign-off command. Setup and hold pass in both modes at the slow,
-typical and fast corners, and DRC (main and back-end rules), LVS, IR drop, antennas, routing and the
-function checks pass. The verdict of the recorded run (signoff-3) is SIGNOFF OPEN. Still open: 7 slew and 4 capacitance limits at the slow corner, the register
-band and five SRAM clock offsets on the routed database, and the kit's extra DRC rules, which run
-apart from the main run. Each miss stands in `signoff/pending` with its figure.
+Release 1.0 is commit RELEASE_COMMIT. The databases were built from the flow at commit cccaeba, which
+later commits change only in the ECO's finish input (5e671d0) and in documents, and they rebuild from
+a clean checkout with `make finish` and `make eco120`.
+
+Still open, each in `signoff/pending` with its figure:
+
+- three targets of the project's own clock report on the routed databases: at the slow corner the
+  registers lie -0.217 to +0.348 ns around the mean clock arrival against 0.25 ns, all clk sinks spread
+  over 0.657 ns against 0.6 ns, and three SRAM clock pins lie outside the slow window of 0.15 to
+  0.35 ns ahead of the mean (five outside the fast window of 0.06 to 0.35 ns) (run own-1). The sign-off
+  command's timing and clock checks pass with them. Three attempts and the traced cause are in
+  runs/clock_closure.rst;
+- the kit's extra DRC rules, which a release run leaves out above 10,000 cells, have no verdict on the
+  release GDS: their run takes longer than the time that was left (run extra-2), and on the previous
+  GDS one of six tiles was still running after 4 h 20 min (run extra-1).
+
+![Routed msr, run signoff-4](runs/final.png)
+
+The picture shows the routed base database of signoff-4 over a dimmed supply grid: the eight 512x64
+node banks (grey) in two columns of four at the core's west and east edges, each pair of bank rows
+facing a channel with the bank ports' registers and hold buffers (olive and orange), and the
+column-sum SRAM below the west column. The spine between the columns holds the surround engine (red),
+the upsampler (green), the retinex stage (pink) and the histogram (grey). The south band carries the
+pixel path from the west pins to the east pins: video input (purple), luma (blue), decimator (cyan),
+restore (brown) and statistics (navy). Clock tree cells are black.
 
 ## Targets and results
 
-| Target | Specification | Result | Run |
+Figures of the base come from run signoff-4 and of the 120 MHz revision from run eco120-so-1 unless
+another run is named. Slack is the worst over both modes.
+
+| Target | Specification | Base, 8.680 ns | 120 MHz revision, 8.333 ns |
 |---|---|---|---|
-| Pixel clock, slow corner with OCV | 8.680 ns (115.2 MHz) | setup WNS +0.651 ns (func) and +1.041 ns (shift) at the slow corner, TNS 0; hold WNS +0.229 ns slow, +0.120 ns typical, +0.046 ns fast in both modes | signoff-2 |
-| Pixel clock after ECO | 8.333 ns (120.0 MHz) | round 1: setup WNS +0.466 ns (slow), TNS 0; hold +0.229 / +0.125 / +0.046 ns (slow, typical, fast); slew and capacitance met; equivalent to the synthesized netlist; 25 instances (0.04%) changed. Hold at the fast corner is 4 ps under the 0.05 ns margin, and no whole sign-off run has been made | eco120-r1 |
-| APB clock | 20 ns, asynchronous | passes | signoff-2 |
-| Scan shift | 40 ns, 8 chains | shift mode passes; own shift simulation passes on the final netlist (886 to 887 flops, 330 on pclk) | signoff-2 |
-| Latency | at most 28 clocks, fixed | 24 clocks for every beat | bench-s2 |
-| Throughput | one pixel per clock | pixels_per_clock = 1.0 | signoff-2 |
-| Outline | 1.6:1 at 52% utilization | 2,612.0 x 1,632.5 um die (1.600:1), 51.5% placed, 53.6% routed | place-p3, signoff-2 |
-| Pins | video west and east, APB and test south, clk south-west | floorplan check passes | signoff-2 |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | floorplan check and routing check pass | signoff-2 |
-| Clock insertion and skew | at most 2.7 ns and 0.6 ns, registers within 0.25 ns of the mean | 2.431 ns insertion, 0.585 ns register skew; registers -0.209 to +0.376 ns of the mean (missed) | signoff-2 |
-| SRAM clock offset | 0.25 to 0.30 ns ahead of the mean | four of nine inside; 0.233 to 0.244 ns on four, 0.502 ns on bank 5 (missed) | signoff-2 |
-| Electrical | Liberty's slew, capacitance and fanout | fanout met; 7 slew misses (worst 0.727 ns against 0.595 ns at an SRAM data pin) and 4 capacitance misses (worst 344 fF against 300 fF) at the slow corner | signoff-2 |
-| DRC and LVS | no marker, every pin on its net | DRC 0 markers (main and back-end rules), LVS passes | signoff-2 |
-| Static IR drop | at most 3% per rail | 0.13% (1.58 mV), fed at the 544 TopMetal2 crossings of each rail | signoff-2 |
-| Power | workload at 8.680 ns | 47.4 mW, 21.2 mW of it in the clock network | signoff-2 |
-| Size | about 33,000 cells | 44,734 logic cells at SECTIONS = 2; 58,356 placed cells routed | signoff-2 |
+| Pixel clock, slow corner with OCV | 8.680 ns and, after ECO, 8.333 ns | setup +0.682 ns (func) and +1.146 ns (shift), TNS 0 | setup +0.508 ns (func), TNS 0; goal period_ns 8.333 met |
+| Hold at slow, typical, fast | no negative slack; the specification's 50 ps ECO margin | +0.219, +0.138, +0.080 ns | +0.264, +0.176, +0.094 ns |
+| APB clock | 20 ns, asynchronous | passes | passes |
+| Scan shift | 40 ns, 8 chains | shift mode passes; own shift simulation passes (886 to 887 flops, 330 on pclk; run scan-2) | shift mode passes |
+| Latency | at most 28 clocks, fixed | 24 clocks for every beat (bench) | the same netlist logic (equiv, frozen logic) |
+| Throughput | one pixel per clock | pixels_per_clock = 1.0 | 1.0 |
+| Outline | 1.6:1 at 52% utilization, die at most 4,270,000 um2 | 2,612.0 x 1,632.5 um (4,264,090 um2, 1.600:1), 51.5% placed (run own-1), 53.7% routed | the same die, 53.7% |
+| Pins and layers | video west and east, APB and test south, clk south-west; signals Metal1 to Metal5 | floorplan check passes (run own-1); routing check passes | pins, pin order and outline frozen |
+| Clock insertion and skew | at most 2.7 ns and 0.6 ns | 2.488 ns insertion, 0.565 ns register skew (own-1); sign-off clock checks pass, port skew 0.114 ns | 2.488 ns, 0.565 ns |
+| Register band and clk spread | registers within 0.25 ns of the mean, all clk sinks within 0.6 ns | -0.217 to +0.348 ns, 0.657 ns at the slow corner; fast corner passes (missed, own-1) | -0.216 to +0.349 ns, 0.653 ns (missed) |
+| SRAM clock offset | the specification's window, 0.15 to 0.35 ns (slow) and 0.06 to 0.35 ns (fast) ahead of the mean | six of nine inside at the slow corner, four at the fast (missed, own-1) | the same |
+| Electrical | Liberty's slew, capacitance and fanout | 0 misses in both modes at every corner (19 of 19 items) | 0 misses |
+| DRC and LVS | no marker, every pin on its net | DRC 0 markers with the main rules, LVS passes; extra rules without a verdict (extra-2) | DRC 0 markers, LVS passes |
+| Static IR drop | at most 3% per rail | 0.12% (1.42 mV) at the 544 TopMetal2 crossings of each rail | 0.12% (1.48 mV) |
+| Power | workload at the signed-off period | 47.3 mW, 21.1 mW of it in the clock network | 49.2 mW, 21.9 mW in the clock network |
+| ECO size | at most 4% of the instances changed or moved, no flop added, clock topology kept | - | 84 of 58,685 (0.14%), 0 registers added, clock topology unchanged (ECO check) |
+| Size | about 33,000 cells (an estimate); the limits' ceiling of 66,000 | 44,734 logic cells at SECTIONS = 2; 58,676 placed cells | 58,722 placed cells |
+| Hand-off views | Liberty within the notes' tolerance of flat timing | PASS at every corner within 20 ps, worst +19.9 ps (run views-2) | PASS at every corner within 20 ps, worst +19.9 ps (run views-3) |
 
 Each run is listed in [runs/runs.rst](runs/runs.rst) with its commit, and the records beside it give
-the reports' own lines.
+the reports' own lines: runs/electrical_closure.rst (slew, capacitance and fanout),
+runs/clock_closure.rst (the clock tree), runs/eco120_round1.rst and runs/eco120_round2.rst (the 120 MHz
+ECO) and runs/views.rst (the hand-off views).
 
 ## What is closed and what is open
 
 Closed: the specification and interface notes, the reference model, the full RTL, the testbench,
-constraints for both modes, the flow from synthesis to GDS with a post-route ECO stage and the
-hand-off views, scan with its own shift simulation, the four-state reset simulation, and the
-full-size frame test. In run signoff-3 every check of the sign-off command passes but electrical,
-which is listed; runs/signoff.csv holds that run's recorded figures.
+constraints for both modes, the flow from synthesis to GDS with the post-route rounds, the 120 MHz ECO
+with its rule check, the hand-off views of both revisions with their check, scan with its own shift
+simulation, the four-state reset simulation, the full-size frame test and the integration notes.
+Both sign-off configurations pass with every check of the command.
 
-Open, with their figures in `signoff/pending`: the slew and capacitance limits, the register band and
-SRAM clock offsets after routing. The 120 MHz ECO has passed equiv, frozen, slack and electrical in
-round 1, but has had no whole sign-off run. The main sign-off run leaves out the kit's
-extra DRC rules, as a release run does above 10,000 cells, because they took over two hours on this
-die; `make signoff` runs them beside it from `signoff/msr_extra.toml`, and runs/route_eco.rst gives
-their result. The cell count is above the plan's estimate, as the sizing record explains.
+Open: the three clock report targets and the extra DRC rules above. The RTL is frozen at commit
+36449a4. The cell count is above the requirement's estimate of 33,000, as the specification's sizing
+section explains; the specification's limits set a ceiling of 66,000, which both revisions meet.
+
+The flow's stages on the routed database each open their own session: route-repair, route-eco (clock
+trim and repair on the sign-off command's parasitics), route-trim (a second clock trim), route-hold
+(setup by sizing, hold and design rules) and route-drv (each slew, capacitance or fanout miss mended
+at its driver on the sign-off command's parasitics), then finish. Each stage's database is kept under
+`build/msr/`, and a stage reruns only when the content of its inputs changes.
 
 ## 120 MHz ECO
 
@@ -66,9 +96,12 @@ The 120 MHz revision is a timing ECO of the routed 115.2 MHz database, and the f
 constraints and flow stay as they are. `make eco120` copies `build/msr/6_final.odb` (make variable
 `BASE_DB`) into `build/msr_eco120/`, runs the rounds `eco/round1.tcl` and `eco/round2.tcl`, each on the
 sign-off command's parasitics of the database before it, and finishes with the flow's own finish step
-at 8.333 ns (`eco/finish.tcl`), which writes `build/msr_eco120/6_final.{odb,def,v,gds,spef}`. A round
-may only resize and buffer, and legalization moves only the cells that it changed. No register is
-added, and the clock tree is left alone. The ECO needs no RTL or test change, so `eco/` holds no patch.
+at 8.333 ns (`eco/finish.tcl`, on the last round copied as `5_6_drv.odb`), which writes
+`build/msr_eco120/6_final.{odb,def,v,gds,spef}`. A round may only resize and buffer, and legalization
+moves only the cells that it changed and those beside them. No register is added, and the clock tree
+is left alone. Round 1 repairs setup with a 0.1 ns margin and hold with 0.05 ns; round 2 repairs hold
+with 0.07 ns, since the flow's copy of the cell Liberty reads fast-corner hold a few ps better than
+sign-off's. The ECO needs no RTL or test change, so `eco/` holds no patch.
 
 `signoff/msr_eco120.toml` includes the same limits as the base and times the functional mode at
 8.333 ns (`clk_period` in the mode's vars, read by `constraints/msr_clocks.sdc`). Its `[frozen]` table
@@ -80,8 +113,9 @@ instances changed or moved over all rounds together, no register added or remove
 with the same nets, drivers and sinks, its cells changed in drive strength only. `make eco120-check`
 runs it on every round and on the final database. `make eco120-check-fault` builds a database from
 the base that splits a clock net with a new buffer, turns a clock buffer into a delay cell, adds a
-flop and moves 5% of the cells, and requires all four items to fail (they do: 2,921 instances or
-5.00%, one register added, two clock net differences, one clock cell of another function).
+flop and moves 5% of the cells, and requires all four items to fail (they do on the release base:
+2,937 instances or 5.00%, one register added, two clock net differences, one clock cell of another
+function).
 
 | Command | What it does |
 |---|---|
@@ -90,6 +124,7 @@ flop and moves 5% of the cells, and requires all four items to fail (they do: 2,
 | `make eco120-check`, `make eco120-check-fault` | the ECO rules on every round, and that check on a bad database |
 | `make eco120-own-checks` | the clock report, the slack at 8.333 ns and the ECO rules on the ECO database |
 | `make eco120-signoff` | the whole sign-off run on the ECO database |
+| `make eco120-views` | the hand-off views of the ECO database and their check |
 
 The rounds are described in runs/eco120_round1.rst and runs/eco120_round2.rst.
 
@@ -99,19 +134,30 @@ The rounds are described in runs/eco120_round1.rst and runs/eco120_round2.rst.
 |---|---|
 | `make test` | what CI runs: model tests, the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks and the floorplan and scan check, the early sign-off run, and the four-state reset simulation |
 | `make place` | synthesis, floorplan, scan, power grid and placement into `build/msr/` |
-| `make fullframe` | three 2,688 x 1,520 frames through the RTL against the model |
-| `make fourstate`, `make scan-sim` | the project's own reset and scan shift simulations |
+| `make finish` | every stage of the base to `build/msr/6_final.{odb,def,v,gds,spef}` (about 100 minutes at 8 threads, run rebuild-1 to drv-1) |
+| `make eco120` | the 120 MHz rounds on the base database into `build/msr_eco120/` |
 | `make handoff`, `make check-views` | the hand-off views of the routed database (`VIEW_DB`, `VIEW_OUT`) and their comparison with flat timing, as the integration notes describe |
-| `make signoff` | every stage to GDS, the post-route ECO and the hand-off views, then the sign-off command, its extra DRC rules beside it, and the own scripts |
+| `make own-checks` | floorplan check, clock report at the slow and fast corners on sign-off's parasitics, slack at 8.333 ns |
+| `make fullframe` | three 2,688 x 1,520 frames through the RTL against the model |
+| `make fourstate`, `make fourstate-netlist`, `make scan-sim` | the project's own reset and scan shift simulations |
+| `make picture` | the layout picture of the routed base (`build/msr/reports/layout.png`, copied to runs/final.png) |
+| `make signoff` | both revisions to GDS with their views, the sign-off command on both, the extra DRC rules beside them, and the own scripts; it fails while any own check fails |
+
+Deliverables of each revision: GDS (`6_final.gds`), netlist (`6_final.v`), DEF and database in
+`build/msr/` and `build/msr_eco120/`; abstract LEF, Liberty and SPEF at the slow, typical and fast
+corners and the SDC of each mode in `build/msr/views/` and `build/msr_eco120/views/`.
 
 Stages rerun when the content of their inputs changes. `build/` holds everything generated.
 
 ## Tools
 
-The project needs the machine's `signoff` command, which is its sign-off: only SIGNOFF PASS from
-`signoff run signoff/msr.toml` signs the block off. It also uses Yosys with read_slang, OpenROAD,
-OpenSTA, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`, with Python 3,
-numpy and pytest. `.ci/run` installs what is missing and runs `make test`.
+The project needs the machine's `signoff` command (version 1.6d here), which is its sign-off: only
+SIGNOFF PASS from `signoff run signoff/msr.toml` and `signoff run signoff/msr_eco120.toml` signs a
+revision off. It also uses Yosys with read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog,
+KLayout and the IHP SG13G2 kit under `$PDK_ROOT`, with Python 3, numpy and pytest. `.ci/run`
+installs what is missing and runs `make test`. The project's own scripts (the floorplan check, the
+clock report, the ECO rule check, the view check and the simulations) check what the sign-off command
+does not judge, and none of them stands in for one of its checks.
 
 ## Documents
 
