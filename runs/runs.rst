@@ -176,6 +176,14 @@ Whole sign-off runs:
 |             |         | slow), hold +0.094 ns (fast), electrical 19 of 19, DRC 0 markers       |
 |             |         | without the extra rules, LVS passes, IR 0.12%, 49.2 mW                 |
 +-------------+---------+------------------------------------------------------------------------+
+| release-1   | 7ea37ab | signoff run signoff/msr.toml --release on the signoff-4 database:      |
+|             |         | SIGNOFF PASS, 30 checks pass (record: 17 of 17 figures within 2% of    |
+|             |         | runs/signoff.csv), the kit's extra DRC rules left out as the release   |
+|             |         | bars do above 10,000 cells                                             |
++-------------+---------+------------------------------------------------------------------------+
+| release-2   | 7ea37ab | signoff run signoff/msr_eco120.toml --release on the 120 MHz database: |
+|             |         | SIGNOFF PASS, 31 checks pass (record 17 of 17, frozen, goals 3 of 3)   |
++-------------+---------+------------------------------------------------------------------------+
 
 Hand-off views, on the signoff-2 database:
 

@@ -13,11 +13,14 @@ routed database.
 **Both revisions are signed off.** `signoff run signoff/msr.toml` gave SIGNOFF PASS on the base
 (run signoff-4, 29 checks, recorded in `runs/signoff.csv`), and `signoff run signoff/msr_eco120.toml`
 gave SIGNOFF PASS on the 120 MHz database (run eco120-so-1, 30 checks, its frozen keeps among them).
-RELEASE_RUNS
+The release runs, `signoff run --release` on each configuration at commit 7ea37ab, gave SIGNOFF PASS
+under the release bars too, with their figures within 2% of the record (runs release-1, 30 checks,
+and release-2, 31 checks).
 
-Release 1.0 is commit RELEASE_COMMIT. The databases were built from the flow at commit cccaeba, which
-later commits change only in the ECO's finish input (5e671d0) and in documents, and they rebuild from
-a clean checkout with `make finish` and `make eco120`.
+Release 1.0 is commit 7ea37ab: its figures come from the runs above. The databases were built in an
+empty build folder from the flow at commit cccaeba (runs rebuild-1 to drv-1) and the ECO at 5e671d0;
+later commits change documents, records and the pending list only. `make finish` and `make eco120`
+rebuild them.
 
 Still open, each in `signoff/pending` with its figure:
 
