@@ -33,6 +33,9 @@ Still open, each in `signoff/pending` with its figure:
 - the kit's extra DRC rules, which a release run leaves out above 10,000 cells, have no verdict on the
   release GDS: their run takes longer than the time that was left (run extra-2), and on the previous
   GDS one of six tiles was still running after 4 h 20 min (run extra-1).
+- `make signoff` as one command in a clean clone was not run for this release. Its parts were run
+  one target at a time in one empty build folder (runs rebuild-1 to release-2), and the target as
+  written waits for the extra DRC run and fails while the clock report fails.
 
 ![Routed msr, run signoff-4](runs/final.png)
 
