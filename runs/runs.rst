@@ -239,6 +239,11 @@ Checks of the sign-off command on the sources:
 +-------------+---------+------------------------------------------------------------------------+
 | ci-2        | 8275d1f | the same on the last code commit: exit 0 in about 13 min               |
 +-------------+---------+------------------------------------------------------------------------+
+| ci-3        | 8e9ea73 | .ci/run in a clean clone with an empty HOME: exit 0 in about 12 min    |
+|             |         | (model tests 28 passed; function, ci-flow with the floorplan check,    |
+|             |         | early run and four-state simulation pass; lock not applicable in the   |
+|             |         | clone)                                                                 |
++-------------+---------+------------------------------------------------------------------------+
 | fullframe-2 | 18407c6 | three 2,688 x 1,520 frames; 4,085,760 enhanced pixels match the model  |
 +-------------+---------+------------------------------------------------------------------------+
 | struct-1    | 8097545 | size, structure and crossings pass on the place-p2 netlist             |
