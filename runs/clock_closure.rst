@@ -125,6 +125,40 @@ which needs a shorter least chain (the derived window of 0.15 to 0.35 ns leaves 
 steps of short chains), and feed the north-east bank-port leaves from a tree net in that channel
 rather than across the column. Both are tree-stage changes and need a rebuild from the tree.
 
+Attempt 4: SRAM sources with no least chain (trial in a scratch copy)
+----------------------------------------------------------------------
+
+Run tree-try-1 rebuilt the tree stage in a scratch copy of the project, outside the repository, on
+the same placement, with one change in the tree stage: the least chain of 0.42 ns is 0, so an SRAM
+clock may be fed from any ungated tree net that leads the mean by the target and the source buffer.
+The tree stage then fed banks 4 and 6 and the column-sum SRAM from a level-3 net of the register
+tree with no chain, banks 5 and 7 from a leaf net with none or one cell, and banks 0 to 3 as before::
+
+    clock: u_colsum.u_macro/A_CLK fed from clknet_3_0_0_clock_trunk_net_3_regs through sg13g2_buf_16 and {}, 0.258 ns ahead of the mean 2.448 ns
+    clock: g_bank\[4\].u_bank.u_sram.u_macro/A_CLK fed from clknet_3_0_0_clock_trunk_net_3_regs through sg13g2_buf_16 and {}, 0.183 ns ahead of the mean 2.448 ns
+
+After detailed routing, before any trim, the project's clock report with the kit's nominal extraction
+put all nine SRAM leads inside the slow window, against five outside on the released flow's own
+5_route.odb (run clock-r5):
+
++-----------------------------+---------------------------+---------------------------+
+| Figure, slow corner,        | Released tree stage       | Least chain 0             |
+| 5_route.odb, nominal RC     | (clock-r5)                | (tree-try-1)              |
++=============================+===========================+===========================+
+| SRAM leads                  | -0.048 to +0.212 ns       | +0.156 to +0.345 ns       |
++-----------------------------+---------------------------+---------------------------+
+| SRAMs inside 0.15 to 0.35   | 4 of 9                    | 9 of 9                    |
++-----------------------------+---------------------------+---------------------------+
+| Registers around the mean   | -0.221 to +0.375 ns       | -0.232 to +0.364 ns       |
++-----------------------------+---------------------------+---------------------------+
+| All clk sinks               | 0.597 ns                  | 0.709 ns                  |
++-----------------------------+---------------------------+---------------------------+
+
+The source buffers of banks 4 and 6 and the column-sum SRAM still stand 380 to 730 um from their
+pins (at about (581, 330) um), but no chain cell sits at the end of those wires, which is where the
+released tree lost its estimate. The register band is unchanged, since the change touches only the
+SRAM feeds, and the spread grows with the earlier SRAM pins. TRIAL_RESULT
+
 What is left
 ------------
 

@@ -20,12 +20,13 @@ report_to $reports/route_hold_before.txt {
 # The ECO stage's repair_design buffered the 342 fF net of a section's y
 # register, which put the recursion loop of lane 0 section 1 0.166 ns over at
 # the slow corner, so setup is repaired here after the design rules, with the
-# margin that the 120 MHz period needs, by sizing only: a buffer that this
-# repair added on the 10 loads of that register (a sg13g2_buf_1) was estimated
-# at +0.420 ns and took 1.26 ns once routed, 0.669 ns over, since a new
-# buffer's wires are estimated below what routing gives them. Hold keeps the
-# ECO stage's margins: 50 ps for the 120 MHz rounds, and setup kept for the
-# shorter period.
+# margin that the 120 MHz period needs, by sizing only, since a new buffer's
+# wires are estimated below what routing gives them. The repair_design above
+# still buffers the 10 loads of that register with a sg13g2_buf_1 (fanout
+# repair), which the setup repair read at +0.420 ns and which took 1.26 ns once
+# routed, 0.669 ns over (run hold-2); route-drv mends it on sign-off's
+# parasitics. Hold keeps the ECO stage's margins: 50 ps for the 120 MHz rounds,
+# and setup kept for the shorter period.
 set setup_margin 0.40
 set hold_margin 0.05
 set hold_setup_margin 0.40

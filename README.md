@@ -19,7 +19,8 @@ and release-2, 31 checks).
 
 Release 1.0 is commit 7ea37ab: its figures come from the runs above. The databases were built in an
 empty build folder from the flow at commit cccaeba (runs rebuild-1 to drv-1) and the ECO at 5e671d0;
-later commits change documents, records and the pending list only. `make finish` and `make eco120`
+later commits change documents, records, the pending list and one comment in
+flow/lib/route_hold.tcl, which makes `make finish` rerun route-hold and the stages after it. `make finish` and `make eco120`
 rebuild them.
 
 Still open, each in `signoff/pending` with its figure:
