@@ -18,10 +18,10 @@ under the release bars too, with their figures within 2% of the record (runs rel
 and release-2, 31 checks).
 
 Release 1.0 is commit 7ea37ab: its figures come from the runs above. The databases were built in an
-empty build folder from the flow at commit cccaeba (runs rebuild-1 to drv-1) and the ECO at 5e671d0;
-later commits change documents, records, the pending list and one comment in
-flow/lib/route_hold.tcl, which makes `make finish` rerun route-hold and the stages after it. `make finish` and `make eco120`
-rebuild them.
+empty build folder from the flow at commit cccaeba (runs rebuild-1 to drv-1) and the ECO at 5e671d0.
+Later commits change documents, records, the pending list and one comment in flow/lib/route_hold.tcl;
+that comment makes `make finish` rerun route-hold and the stages after it. `make finish` and
+`make eco120` rebuild both databases.
 
 Still open, each in `signoff/pending` with its figure:
 
