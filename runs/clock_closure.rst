@@ -157,7 +157,43 @@ put all nine SRAM leads inside the slow window, against five outside on the rele
 The source buffers of banks 4 and 6 and the column-sum SRAM still stand 380 to 730 um from their
 pins (at about (581, 330) um), but no chain cell sits at the end of those wires, which is where the
 released tree lost its estimate. The register band is unchanged, since the change touches only the
-SRAM feeds, and the spread grows with the earlier SRAM pins. TRIAL_RESULT
+SRAM feeds, and the spread grows with the earlier SRAM pins.
+
+The trial then ran the released flow's route-repair, route-eco and route-trim stages on that route.
+With short chains at the SRAM pins the two trims now land where their table says. The project's clock
+report on its route-trim database with that database's sign-off parasitics (run tree-try-1), against
+the released database (own-1)::
+
+    PASS  SRAM offset        g_bank[4].u_bank.u_sram.u_macro/A_CLK at 2.231 ns, 0.246 ns ahead of the mean (0.15 to 0.35)
+    PASS  SRAM offset        g_bank[6].u_bank.u_sram.u_macro/A_CLK at 2.210 ns, 0.267 ns ahead of the mean (0.15 to 0.35)
+    PASS  SRAM offset        u_colsum.u_macro/A_CLK at 2.151 ns, 0.326 ns ahead of the mean (0.15 to 0.35)
+    FAIL  clk register band  registers from -0.213 to +0.314 ns of the mean (within 0.25)
+    FAIL  clk spread         SRAM pins and registers spread over 0.640 ns (at most 0.6)
+
++---------------------------------+---------------------+---------------------+
+| Figure                          | Release (own-1)     | tree-try-1, after   |
+|                                 |                     | route-trim          |
++=================================+=====================+=====================+
+| Insertion, slow / fast          | 2.488 / 1.147 ns    | 2.477 / 1.139 ns    |
++---------------------------------+---------------------+---------------------+
+| Registers around the mean, slow | -0.217 to +0.348 ns | -0.213 to +0.314 ns |
++---------------------------------+---------------------+---------------------+
+| Registers around the mean, fast | -0.107 to +0.225 ns | -0.103 to +0.198 ns |
++---------------------------------+---------------------+---------------------+
+| Register skew, slow             | 0.565 ns            | 0.527 ns            |
++---------------------------------+---------------------+---------------------+
+| All clk sinks, slow / fast      | 0.657 / 0.379 ns    | 0.640 / 0.354 ns    |
++---------------------------------+---------------------+---------------------+
+| SRAM leads inside the window,   | 6 / 4 of 9          | 9 / 9 of 9          |
+| slow / fast                     |                     |                     |
++---------------------------------+---------------------+---------------------+
+
+Every SRAM lead and every fast-corner target passes in the trial; at the slow corner the register
+band misses by 64 ps and the spread by 40 ps, both at the late registers that the east-column wire
+feeds. Setup at the route-trim database read +0.420 ns and fast hold +0.039 ns on sign-off's
+parasitics before route-hold (the stage's own measurement). The trial is not the release: it was run
+outside the repository, it has no sign-off run of its own here, and the release's databases would have
+to be rebuilt, signed off and taken through the ECO again. It is the next step for the tree stage.
 
 What is left
 ------------
@@ -166,7 +202,8 @@ The cause is the same in all three attempts: clock nets that cross the bank bloc
 estimated well below their routed capacitance, and every trim measures a change only after it is
 routed. Feeding the SRAM chains and the far leaves from tree nets inside the channels, so that no
 clock wire crosses a macro, would remove it. That is a tree-stage change and needs a rebuild from the
-tree, which the release does not carry. The register band, the SRAM offsets and the spread of all clk
-sinks stay in signoff/pending with the figures of the closing database (run own-1). They are targets
+tree, which the release does not carry; attempt 4 is that change for the SRAM feeds, and it closes
+the SRAM offsets in a trial. The register band, the SRAM offsets and the spread of all clk sinks stay
+in signoff/pending with the figures of the release database (run own-1). They are targets
 of the specification's clock plan; the sign-off command's timing, clock and electrical checks pass
 with them (signoff-4).

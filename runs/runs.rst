@@ -342,6 +342,15 @@ Checks of the sign-off command on the sources:
 |             |         | leads -0.048 to +0.212 ns, five of nine outside the slow window; the   |
 |             |         | reference for run tree-try-1                                           |
 +-------------+---------+------------------------------------------------------------------------+
+| tree-try-1  | 8e9ea73 | trial in a scratch copy outside the repository with the tree stage's   |
+|             |         | least SRAM chain at 0 (flow/msr/clock.tcl), on the same placement,     |
+|             |         | through route-trim: at 5_route (nominal RC) nine of nine SRAM leads in |
+|             |         | the slow window against four; after route-trim with its sign-off       |
+|             |         | parasitics, SRAM leads 0.213 to 0.326 ns (slow) and 0.083 to 0.156 ns  |
+|             |         | (fast), all inside; fast targets all pass; slow band -0.213 to +0.314  |
+|             |         | ns and spread 0.640 ns still miss; not the release                     |
+|             |         | (runs/clock_closure.rst)                                               |
++-------------+---------+------------------------------------------------------------------------+
 
 The records beside this table describe the runs: the section trial, the sizing from the first
 synthesis, the first placements, the clock tree with the first global route, the floorplan with the
