@@ -29,8 +29,10 @@ Still open, each in `signoff/pending` with its figure:
   registers lie -0.217 to +0.348 ns around the mean clock arrival against 0.25 ns, all clk sinks spread
   over 0.657 ns against 0.6 ns, and three SRAM clock pins lie outside the slow window of 0.15 to
   0.35 ns ahead of the mean (five outside the fast window of 0.06 to 0.35 ns) (run own-1). The sign-off
-  command's timing and clock checks pass with them. Three attempts and the traced cause are in
-  runs/clock_closure.rst;
+  command's timing and clock checks pass with them. Four attempts and the traced cause are in
+  runs/clock_closure.rst. The fourth, a trial of the tree stage outside the release (run tree-try-1),
+  put every SRAM lead inside both windows and met every fast-corner target, and left the slow band at
+  +0.314 ns and the spread at 0.640 ns;
 - the kit's extra DRC rules, which a release run leaves out above 10,000 cells, have no verdict on the
   release GDS: their run takes longer than the time that was left (run extra-2), and on the previous
   GDS one of six tiles was still running after 4 h 20 min (run extra-1).
