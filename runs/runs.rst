@@ -317,8 +317,11 @@ Checks of the sign-off command on the sources:
 |             |         | 20 min when the session ended; no verdict; its logs were lost with     |
 |             |         | that machine                                                           |
 +-------------+---------+------------------------------------------------------------------------+
-| extra-2     | 9bfde36 | the same on the signoff-4 GDS, started beside the release runs; it had |
-|             |         | not ended when the release was made (signoff/pending, extra_drc)       |
+| extra-2     | 9bfde36 | the same on the signoff-4 GDS, started at 04:45 beside the release     |
+|             |         | runs: front, back and well decks and tiles 1, 2, 3 and 5 ended with no |
+|             |         | marker by 05:23, tile 0 with none at 06:39; tile 4 was still running   |
+|             |         | at 07:40 and the run had no verdict when the release was made          |
+|             |         | (signoff/pending, extra_drc)                                           |
 +-------------+---------+------------------------------------------------------------------------+
 | eco-check-2 | 7ea37ab | make eco120-check on round1.odb, round2.odb and the final 120 MHz      |
 |             |         | database against the signoff-4 base: PASS, 4 and then 84 of 58,685     |

@@ -34,8 +34,9 @@ Still open, each in `signoff/pending` with its figure:
   put every SRAM lead inside both windows and met every fast-corner target, and left the slow band at
   +0.314 ns and the spread at 0.640 ns;
 - the kit's extra DRC rules, which a release run leaves out above 10,000 cells, have no verdict on the
-  release GDS: their run takes longer than the time that was left (run extra-2), and on the previous
-  GDS one of six tiles was still running after 4 h 20 min (run extra-1).
+  release GDS: in their run (extra-2) the front, back and well decks and five of the six tiles ended
+  with no marker, and tile 4 was still running after nearly three hours when the release was made; on
+  the previous GDS that tile was still running after 4 h 20 min (run extra-1);
 - `make signoff` as one command in a clean clone was not run for this release. Its parts were run
   one target at a time in one empty build folder (runs rebuild-1 to release-2), and the target as
   written waits for the extra DRC run and fails while the clock report fails.
@@ -69,7 +70,7 @@ another run is named. Slack is the worst over both modes.
 | Register band and clk spread | registers within 0.25 ns of the mean, all clk sinks within 0.6 ns | -0.217 to +0.348 ns, 0.657 ns at the slow corner; fast corner passes (missed, own-1) | -0.216 to +0.349 ns, 0.653 ns (missed) |
 | SRAM clock offset | the specification's window, 0.15 to 0.35 ns (slow) and 0.06 to 0.35 ns (fast) ahead of the mean | six of nine inside at the slow corner, four at the fast (missed, own-1) | the same |
 | Electrical | Liberty's slew, capacitance and fanout | 0 misses in both modes at every corner (19 of 19 items) | 0 misses |
-| DRC and LVS | no marker, every pin on its net | DRC 0 markers with the main rules, LVS passes; extra rules without a verdict (extra-2) | DRC 0 markers, LVS passes |
+| DRC and LVS | no marker, every pin on its net | DRC 0 markers with the main rules, LVS passes; extra rules: no marker in five of six tiles, no verdict (extra-2) | DRC 0 markers, LVS passes |
 | Static IR drop | at most 3% per rail | 0.12% (1.42 mV) at the 544 TopMetal2 crossings of each rail | 0.12% (1.48 mV) |
 | Power | workload at the signed-off period | 47.3 mW, 21.1 mW of it in the clock network | 49.2 mW, 21.9 mW in the clock network |
 | ECO size | at most 4% of the instances changed or moved, no flop added, clock topology kept | - | 84 of 58,685 (0.14%), 0 registers added, clock topology unchanged (ECO check) |
