@@ -191,9 +191,15 @@ the released database (own-1)::
 Every SRAM lead and every fast-corner target passes in the trial; at the slow corner the register
 band misses by 64 ps and the spread by 40 ps, both at the late registers that the east-column wire
 feeds. Setup at the route-trim database read +0.420 ns and fast hold +0.039 ns on sign-off's
-parasitics before route-hold (the stage's own measurement). The trial is not the release: it was run
-outside the repository, it has no sign-off run of its own here, and the release's databases would have
-to be rebuilt, signed off and taken through the ECO again. It is the next step for the tree stage.
+parasitics before route-hold (the stage's own measurement). The trial went on through route-hold,
+route-drv and finish, and the sign-off command passed on its final database in the scratch copy
+(run tree-try-2: SIGNOFF PASS, 29 checks, setup +0.689 ns, hold +0.079 ns). On that database the
+clock report misses only the slow band (-0.213 to +0.307 ns) and the slow spread (0.633 ns).
+
+The trial is not the release: it ran outside the repository, and the release's databases would have
+had to be rebuilt from the tree, signed off and taken through the ECO again in the time that was left.
+It is the next step for the tree stage, together with a tree net in the north-east channel for the
+bank-port leaves that the east-column wire now feeds.
 
 What is left
 ------------

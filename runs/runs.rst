@@ -354,6 +354,13 @@ Checks of the sign-off command on the sources:
 |             |         | ns and spread 0.640 ns still miss; not the release                     |
 |             |         | (runs/clock_closure.rst)                                               |
 +-------------+---------+------------------------------------------------------------------------+
+| tree-try-2  | 8e9ea73 | the same trial through route-hold, route-drv and finish, then signoff  |
+|             |         | run signoff/msr.toml on it in the scratch copy: SIGNOFF PASS, 29       |
+|             |         | checks (lock not applicable there), setup +0.689 ns, hold +0.079 ns,   |
+|             |         | record 17 of 17 within 2%; clock report on its final database with     |
+|             |         | those parasitics: slow band -0.213 to +0.307 ns and spread 0.633 ns    |
+|             |         | miss, every other slow and fast target passes                          |
++-------------+---------+------------------------------------------------------------------------+
 
 The records beside this table describe the runs: the section trial, the sizing from the first
 synthesis, the first placements, the clock tree with the first global route, the floorplan with the
