@@ -30,9 +30,9 @@ Still open, each in `signoff/pending` with its figure:
   over 0.657 ns against 0.6 ns, and three SRAM clock pins lie outside the slow window of 0.15 to
   0.35 ns ahead of the mean (five outside the fast window of 0.06 to 0.35 ns) (run own-1). The sign-off
   command's timing and clock checks pass with them. Four attempts and the traced cause are in
-  runs/clock_closure.rst. The fourth, a trial of the tree stage outside the release (run tree-try-1),
-  put every SRAM lead inside both windows and met every fast-corner target, and left the slow band at
-  +0.314 ns and the spread at 0.640 ns;
+  runs/clock_closure.rst. The fourth, a trial of the tree stage outside the release (runs tree-try-1
+  and tree-try-2), put every SRAM lead inside both windows, met every fast-corner target and passed
+  the sign-off command, and left the slow band at +0.307 ns and the spread at 0.633 ns;
 - the kit's extra DRC rules, which a release run leaves out above 10,000 cells, have no verdict on the
   release GDS: in their run (extra-2) the front, back and well decks and five of the six tiles ended
   with no marker, and tile 4 was still running after nearly three hours when the release was made; on
