@@ -285,7 +285,8 @@ Open items
   sinks spread over 0.657 ns against 0.6 ns, and three SRAM clock pins lie outside the slow window of
   0.15 to 0.35 ns ahead of the mean (five outside the fast window). Sign-off's timing and clock checks
   pass with them. The SoC balances against the mean insertion above.
-- The kit's extra DRC rules have no verdict on the release GDS (signoff/pending, row extra_drc).
+- The kit's extra DRC rules passed on the base's GDS (run extra-2) and have not been run on the 120 MHz
+  GDS.
 - The Liberty views hold no shift-mode arcs.
 - The input arcs ignore the driver's slew, and at the slow corner their hold figure is 0.1 ps inside
   the 20 ps tolerance.

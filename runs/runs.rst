@@ -317,11 +317,11 @@ Checks of the sign-off command on the sources:
 |             |         | 20 min when the session ended; no verdict; its logs were lost with     |
 |             |         | that machine                                                           |
 +-------------+---------+------------------------------------------------------------------------+
-| extra-2     | 9bfde36 | the same on the signoff-4 GDS, started at 04:45 beside the release     |
-|             |         | runs: front, back and well decks and tiles 1, 2, 3 and 5 ended with no |
-|             |         | marker by 05:23, tile 0 with none at 06:39; tile 4 was still running   |
-|             |         | at 07:40 and the run had no verdict when the release was made          |
-|             |         | (signoff/pending, extra_drc)                                           |
+| extra-2     | 9bfde36 | signoff run signoff/msr_extra.toml --only drc -j 4 on the signoff-4    |
+|             |         | GDS, the kit's main and extra rules: drc PASS, 3 of 3 items, 0         |
+|             |         | markers, in 12,231 s (front, back and well decks and tiles 1, 2, 3 and |
+|             |         | 5 by 05:23, tile 0 at 06:39, tile 4 last); density not checked, the    |
+|             |         | kit's SRAMs black boxes                                                |
 +-------------+---------+------------------------------------------------------------------------+
 | eco-check-2 | 7ea37ab | make eco120-check on round1.odb, round2.odb and the final 120 MHz      |
 |             |         | database against the signoff-4 base: PASS, 4 and then 84 of 58,685     |

@@ -23,7 +23,11 @@ Later commits change documents, records, the pending list and one comment in flo
 that comment makes `make finish` rerun route-hold and the stages after it. `make finish` and
 `make eco120` rebuild both databases.
 
-Still open, each in `signoff/pending` with its figure:
+The kit's extra DRC rules, which a release run leaves out above 10,000 cells, ran beside the release
+runs on the base's GDS (signoff/msr_extra.toml, run extra-2): drc PASS with no marker, in 3 h 24 min.
+They have not been run on the 120 MHz GDS.
+
+Still open, in `signoff/pending` with its figure where it has one:
 
 - three targets of the project's own clock report on the routed databases: at the slow corner the
   registers lie -0.217 to +0.348 ns around the mean clock arrival against 0.25 ns, all clk sinks spread
@@ -32,11 +36,7 @@ Still open, each in `signoff/pending` with its figure:
   command's timing and clock checks pass with them. Four attempts and the traced cause are in
   runs/clock_closure.rst. The fourth, a trial of the tree stage outside the release (runs tree-try-1
   and tree-try-2), put every SRAM lead inside both windows, met every fast-corner target and passed
-  the sign-off command, and left the slow band at +0.307 ns and the spread at 0.633 ns;
-- the kit's extra DRC rules, which a release run leaves out above 10,000 cells, have no verdict on the
-  release GDS: in their run (extra-2) the front, back and well decks and five of the six tiles ended
-  with no marker, and tile 4 was still running after nearly three hours when the release was made; on
-  the previous GDS that tile was still running after 4 h 20 min (run extra-1);
+  the sign-off command, and left the slow band at +0.307 ns and the spread at 0.633 ns.
 - `make signoff` as one command in a clean clone was not run for this release. Its parts were run
   one target at a time in one empty build folder (runs rebuild-1 to release-2), and the target as
   written waits for the extra DRC run and fails while the clock report fails.
@@ -70,7 +70,7 @@ another run is named. Slack is the worst over both modes.
 | Register band and clk spread | registers within 0.25 ns of the mean, all clk sinks within 0.6 ns | -0.217 to +0.348 ns, 0.657 ns at the slow corner; fast corner passes (missed, own-1) | -0.216 to +0.349 ns, 0.653 ns (missed) |
 | SRAM clock offset | the specification's window, 0.15 to 0.35 ns (slow) and 0.06 to 0.35 ns (fast) ahead of the mean | six of nine inside at the slow corner, four at the fast (missed, own-1) | the same |
 | Electrical | Liberty's slew, capacitance and fanout | 0 misses in both modes at every corner (19 of 19 items) | 0 misses |
-| DRC and LVS | no marker, every pin on its net | DRC 0 markers with the main rules, LVS passes; extra rules: no marker in five of six tiles, no verdict (extra-2) | DRC 0 markers, LVS passes |
+| DRC and LVS | no marker, every pin on its net | DRC 0 markers with the main rules, and with the extra rules (extra-2); LVS passes | DRC 0 markers with the main rules (extra rules not run), LVS passes |
 | Static IR drop | at most 3% per rail | 0.12% (1.42 mV) at the 544 TopMetal2 crossings of each rail | 0.12% (1.48 mV) |
 | Power | workload at the signed-off period | 47.3 mW, 21.1 mW of it in the clock network | 49.2 mW, 21.9 mW in the clock network |
 | ECO size | at most 4% of the instances changed or moved, no flop added, clock topology kept | - | 84 of 58,685 (0.14%), 0 registers added, clock topology unchanged (ECO check) |
@@ -90,9 +90,10 @@ with its rule check, the hand-off views of both revisions with their check, scan
 simulation, the four-state reset simulation, the full-size frame test and the integration notes.
 Both sign-off configurations pass with every check of the command.
 
-Open: the three clock report targets and the extra DRC rules above. The RTL is frozen at commit
-36449a4. The cell count is above the requirement's estimate of 33,000, as the specification's sizing
-section explains; the specification's limits set a ceiling of 66,000, which both revisions meet.
+Open: the three clock report targets above, and the extra DRC rules on the 120 MHz GDS. The RTL is
+frozen at commit 36449a4. The cell count is above the requirement's estimate of 33,000, as the
+specification's sizing section explains; the specification's limits set a ceiling of 66,000, which
+both revisions meet.
 
 The flow's stages on the routed database each open their own session: route-repair, route-eco (clock
 trim and repair on the sign-off command's parasitics), route-trim (a second clock trim), route-hold
