@@ -139,20 +139,57 @@ picture: finish
 	klayout -zz -r scripts/layout_picture.py -rd shapes=$(BUILD)/picture_shapes.txt -rd image=$(BUILD)/reports/layout.png
 
 # SIGN-OFF
-# Both revisions from a clean checkout to GDS, then the command and the project's own scripts on
-# each. The own checks run after the command whatever its verdict, and either failing fails the
-# target. The kit's extra DRC rules run beside the main runs, on the base's GDS.
-EXTRA_DRC_CORES ?= 4
+# Both revisions from a clean checkout to GDS, then the command, the kit's extra
+# DRC rules and the project's own scripts on each. Every part runs whatever the
+# others give and writes its exit status under build/verdicts, and the target
+# fails if any part failed or left no status. Run as make -j 3 signoff, the
+# base's parts start once its GDS exists, beside the ECO rounds, and the extra
+# DRC runs (over three hours each, run extra-2) beside everything else, so
+# they come first in the list.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from both main runs.
+EXTRA_DRC_CORES ?= 2
+SIGNOFF_ARGS ?=
+VERDICTS := build/verdicts
 
-signoff: handoff eco120 fourstate fourstate-netlist scan-sim fullframe
-	@mkdir -p build/signoff
-	signoff run signoff/msr_extra.toml --only drc -j $(EXTRA_DRC_CORES) --out build/signoff/msr_extra > build/signoff/msr_extra.log 2>&1 & extra=$$!; \
-	signoff run signoff/msr.toml -j $(SIGNOFF_CORES); status=$$?; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run signoff/msr_eco120.toml -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) --no-print-directory eco120-own-checks eco120-check || status=1; \
-	$(MAKE) --no-print-directory check-views || status=1; \
-	$(MAKE) --no-print-directory eco120-views || status=1; \
-	wait $$extra || status=1; \
-	tail -4 build/signoff/msr_extra.log; \
+# $(call verdict,name,commands): runs the commands, keeps their output and status.
+define verdict
+	@mkdir -p $(VERDICTS); rm -f $(VERDICTS)/$(1).status
+	@status=0; ( $(2) ) > $(VERDICTS)/$(1).log 2>&1 || status=$$?; \
+	echo $$status > $(VERDICTS)/$(1).status; \
+	echo "$(1): exit status $$status, log in $(VERDICTS)/$(1).log"
+endef
+
+.PHONY: signoff-base signoff-eco120 signoff-views signoff-extra signoff-eco120-extra signoff-tests eco120-build
+
+# The ECO's targets build in their own folder and never start the base's
+# stages, so under make -j they wait for the base here.
+eco120-build: finish
+	$(MAKE) --no-print-directory eco120
+
+signoff-base: finish
+	$(call verdict,base,signoff run signoff/msr.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); s=$$?; $(MAKE) --no-print-directory own-checks || s=1; exit $$s)
+
+signoff-eco120: eco120-build
+	$(call verdict,eco120,signoff run signoff/msr_eco120.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); s=$$?; $(MAKE) --no-print-directory eco120-own-checks eco120-check || s=1; exit $$s)
+
+signoff-views: handoff eco120-build
+	$(call verdict,views,s=0; $(MAKE) --no-print-directory check-views || s=1; $(MAKE) --no-print-directory eco120-views || s=1; exit $$s)
+
+signoff-extra: finish
+	$(call verdict,extra,signoff run signoff/msr_extra.toml --only drc -j $(EXTRA_DRC_CORES) --out build/signoff/msr_extra)
+
+signoff-eco120-extra: eco120-build
+	$(call verdict,eco120_extra,signoff run signoff/msr_eco120_extra.toml --only drc -j $(EXTRA_DRC_CORES) --out build/signoff/msr_eco120_extra)
+
+signoff-tests: synth finish
+	$(call verdict,tests,s=0; for t in fourstate fourstate-netlist scan-sim fullframe; do $(MAKE) --no-print-directory $$t || s=1; done; exit $$s)
+
+signoff: signoff-extra signoff-eco120-extra signoff-base signoff-eco120 signoff-tests signoff-views
+	@status=0; \
+	for part in base eco120 views extra eco120_extra tests; do \
+	  result=$$(cat $(VERDICTS)/$$part.status 2>/dev/null || echo none); \
+	  grep -h "^SIGNOFF \|^PASS  drc\|^FAIL  drc\|^FAIL\|^clock report\|^views" $(VERDICTS)/$$part.log 2>/dev/null | sed "s/^/$$part: /"; \
+	  echo "$$part: exit status $$result"; \
+	  [ "$$result" = 0 ] || status=1; \
+	done; \
 	exit $$status

@@ -9,7 +9,7 @@ ECO_CONFIG ?= signoff/msr_eco120.toml
 ECO_CORES ?= 4
 ECO_LAST_ROUND ?= 2
 
-ECO_COMMON := $(BACKEND_COMMON) $(FLOW_LIB)/reroute.tcl eco/eco_lib.tcl $(ECO_CONFIG)
+ECO_COMMON := $(BACKEND_COMMON) $(FLOW_LIB)/reroute.tcl eco/eco_lib.tcl $(ECO_CONFIG) signoff/msr_eco120_block.toml
 ECO_SIGNOFF := signoff run $(ECO_CONFIG) -D base=$(BASE_DB) -j $(ECO_CORES)
 
 export ECO_PERIOD

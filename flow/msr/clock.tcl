@@ -244,6 +244,69 @@ foreach inst [$block getInsts] {
 }
 puts "clock: $copies buffer copies keep every tree buffer at $max_fanout loads or fewer"
 
+proc load_count {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  return $loads
+}
+
+# LONG LEAF WIRES
+# The tree builder fed three register leaves in the north-east channel from
+# level-7 buffers below the bank block, over 780 to 830 um of wire across the
+# east bank column. Routed over the SRAMs, such a wire carried 1.5 to 3 times
+# its estimated capacitance: the leaf saw 0.29 to 0.36 ns of input slew and
+# its registers arrived 0.21 to 0.31 ns after the mean at the slow corner
+# (run clock-f1 and the trial tree-try-2), while the estimate had balanced
+# them. A register leaf whose input wire is that long is therefore fed from
+# the input of its driver, one buffer earlier. No leaf wire outside the bank
+# block is longer than 500 um in that tree.
+set long_leaf_wire 600.0 ;# um, driver output to leaf input, Manhattan
+proc register_leaf {inst} {
+  global clock_gate_master macro_names
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} { return 0 }
+  set loads 0
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match "sg13g2_buf_*" $master] || $master eq $clock_gate_master || $master in $macro_names} { return 0 }
+    incr loads
+  }
+  return [expr {$loads > 0}]
+}
+set skipped 0
+foreach inst [$block getInsts] {
+  if {[$inst getSourceType] ne "TIMING" || ![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} continue
+  if {![register_leaf $inst]} continue
+  set input [$inst findITerm A]
+  set source [$input getNet]
+  set driver_term [$source getFirstOutput]
+  if {$driver_term eq "NULL"} continue
+  set driver [$driver_term getInst]
+  if {[$driver getSourceType] ne "TIMING" || ![string match "sg13g2_buf_*" [[$driver getMaster] getName]]} continue
+  lassign [$driver_term getAvgXY] found driver_x driver_y
+  lassign [$input getAvgXY] found x y
+  set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+  if {$distance <= $long_leaf_wire} continue
+  set upper [[$driver findITerm A] getNet]
+  if {[load_count $upper] >= $max_fanout} {
+    puts [format "clock: %s keeps its %.0f um input wire, %s is full" [$inst getName] $distance [$upper getName]]
+    continue
+  }
+  $input disconnect
+  $input connect $upper
+  puts [format "clock: %s fed from %s, one buffer earlier, in place of %.0f um from %s" \
+    [$inst getName] [$upper getName] $distance [$driver getName]]
+  if {![load_count $source]} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $source
+  }
+  incr skipped
+}
+puts "clock: $skipped register leaves with input wires over $long_leaf_wire um fed one buffer earlier"
+
 # GATE DRIVE
 # Each gate of a large branch drives its tree roots through a strong buffer
 # beside it. Left to the weak gate, those nets made the bank and upsampler
@@ -325,14 +388,6 @@ proc delay_masters {delay} {
 
 proc pin_of {iterm} {
   return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-}
-
-proc load_count {net} {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { incr loads }
-  }
-  return $loads
 }
 
 # Builds the chain of the given name from the source net to a clock pin, in
@@ -475,7 +530,13 @@ for {set pass 0} {$pass < 4} {incr pass} {
 set sram_lead 0.275
 set sram_tolerance 0.015 ;# ns, so legalization and routing keep within 0.25 to 0.30
 set source_delay 0.15 ;# ns of the strong buffer and its wire to the pin
-set least_chain 0.42 ;# ns, above which the table's sums lie 20 ps apart or closer
+# A least chain of 0.42 ns, where the table's sums lie 20 ps apart or closer,
+# admitted only the leaf nets at the top of the bank columns, 500 to 1,400 um
+# from most SRAMs, and the first chain cell at the end of such a wire took two
+# to three times its table delay (run clock-f1). With none, each SRAM is fed
+# from a tree net near it, and the derived window of 0.15 to 0.35 ns leaves
+# room for the coarser steps of short chains (trial tree-try-1).
+set least_chain 0.0 ;# ns
 
 proc ungated {inst} {
   global trunk_insts
