@@ -147,7 +147,9 @@ picture: finish
 # DRC runs (over three hours each, run extra-2) beside everything else, so
 # they come first in the list.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from both main runs.
-EXTRA_DRC_CORES ?= 2
+# With fewer than four cores the command runs the extra deck flat on one thread
+# (over three hours and a half had not ended it); with four it runs six tiles.
+EXTRA_DRC_CORES ?= 4
 SIGNOFF_ARGS ?=
 VERDICTS := build/verdicts
 
@@ -159,7 +161,7 @@ define verdict
 	echo "$(1): exit status $$status, log in $(VERDICTS)/$(1).log"
 endef
 
-.PHONY: signoff-base signoff-eco120 signoff-views signoff-extra signoff-eco120-extra signoff-tests eco120-build
+.PHONY: signoff-base signoff-eco120 signoff-views signoff-extra signoff-eco120-extra signoff-tests eco120-build signoff-report
 
 # The ECO's targets build in their own folder and never start the base's
 # stages, so under make -j they wait for the base here.
@@ -185,6 +187,10 @@ signoff-tests: synth finish
 	$(call verdict,tests,s=0; for t in fourstate fourstate-netlist scan-sim fullframe; do $(MAKE) --no-print-directory $$t || s=1; done; exit $$s)
 
 signoff: signoff-extra signoff-eco120-extra signoff-base signoff-eco120 signoff-tests signoff-views
+	@$(MAKE) --no-print-directory signoff-report
+
+# The verdicts of the last run of each part, also after a part was run again alone.
+signoff-report:
 	@status=0; \
 	for part in base eco120 views extra eco120_extra tests; do \
 	  result=$$(cat $(VERDICTS)/$$part.status 2>/dev/null || echo none); \

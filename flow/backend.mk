@@ -37,13 +37,16 @@ finish: route-drv
 # HAND-OFF VIEWS
 # The views of VIEW_DB go to VIEW_OUT, with sign-off's parasitics of that
 # database. The sign-off configuration finds its layout as build/msr/STAGE.odb,
-# so the stage is given as a path from there. The 120 MHz ECO builds its own:
+# so the stage is VIEW_DB's path below BUILD. A path up and back through
+# build/msr/../.. left a symlinked build folder and read another checkout's
+# database (the clean run of make signoff found it). A VIEW_DB outside BUILD
+# needs VIEW_SIGNOFF_ARGS of its own, as the ECO's views give. The 120 MHz ECO builds its own:
 #   make handoff VIEW_DB=build/msr_eco120/6_final.odb VIEW_OUT=build/msr_eco120/views VIEW_CLK_PERIOD=8.333
 # One session for each corner, so each timing view sees its own corner alone.
 VIEW_DB ?= $(BUILD)/6_final.odb
 VIEW_OUT ?= $(BUILD)/views
 VIEW_SIGNOFF ?= signoff/msr.toml
-VIEW_SIGNOFF_ARGS ?= -D stage=../../$(basename $(VIEW_DB))
+VIEW_SIGNOFF_ARGS ?= -D stage=$(patsubst $(BUILD)/%,%,$(basename $(VIEW_DB)))
 VIEW_CLK_PERIOD ?=
 VIEW_SIGNOFF_OUT := $(VIEW_OUT)/signoff
 VIEW_SPEF_slow := signoff/parasitics/slow_1p08V_125C.spef

@@ -1,31 +1,31 @@
 name,figure,value
 msr,bench_cycles,139949
 msr,bench_pixels_per_clock,1
-msr,cell_area_um2,942506
+msr,cell_area_um2,940634
 msr,core_area_um2,4.08305e+06
 msr,die_area_um2,4.26409e+06
 msr,excepted_endpoints,5590
 msr,exceptions,10
-msr,hold_slack_ns,0.080339
+msr,hold_slack_ns,0.083981
 msr,max_delays_ns,13
 msr,period_ns,8.68
-msr,power_mw,47.3335
-msr,setup_slack_ns,0.68204
+msr,power_mw,47.1666
+msr,setup_slack_ns,0.694101
 msr,synth_cells,44758
 msr,timed_endpoints,33588
-msr,wire_length_um,3.30246e+06
+msr,wire_length_um,3.29574e+06
 msr_eco120,bench_cycles,139949
 msr_eco120,bench_pixels_per_clock,1
-msr_eco120,cell_area_um2,943196
+msr_eco120,cell_area_um2,941559
 msr_eco120,core_area_um2,4.08305e+06
 msr_eco120,die_area_um2,4.26409e+06
 msr_eco120,excepted_endpoints,5590
 msr_eco120,exceptions,10
-msr_eco120,hold_slack_ns,0.094102
+msr_eco120,hold_slack_ns,0.086558
 msr_eco120,max_delays_ns,13
 msr_eco120,period_ns,8.333
-msr_eco120,power_mw,49.2364
-msr_eco120,setup_slack_ns,0.507596
+msr_eco120,power_mw,49.0642
+msr_eco120,setup_slack_ns,0.404998
 msr_eco120,synth_cells,44758
 msr_eco120,timed_endpoints,33588
-msr_eco120,wire_length_um,3.30297e+06
+msr_eco120,wire_length_um,3.29652e+06
