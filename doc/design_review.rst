@@ -31,8 +31,9 @@ floorplan.
      - high
      - SRAM pins 0.25 to 0.30 ns early, every register within 0.25 ns of the mean, trimmed again on
        the routed database from extracted parasitics.
-     - Clock report on every routed run; route_eco.rst and clock_closure.rst, where the routed band
-       and three SRAM offsets still miss (signoff/pending)
+     - Clock report on every routed run; route_eco.rst and clock_closure.rst. In release 1.1 the
+       spread of all clk sinks passes (0.576 ns) and the port window holds (port skew 0.087 ns), while
+       the band misses by 1 ps and three SRAM offsets miss (run own-2, signoff/pending)
    * - 3
      - The recursion loop has about 13.8 ns of logic in two stages at 8.333 ns, not 15.5, so a 7.75 ns
        split misses by 0.88 ns.

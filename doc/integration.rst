@@ -4,9 +4,9 @@ Integration notes
 ``msr`` is placed in the pixel path between the demosaic and the scaler as one hard block of
 2,612.0 by 1,632.5 um. It takes the video stream on its west edge and sends it on from its east edge,
 with APB, clocks, resets and test pins on the south edge. These notes give what the SoC has to provide
-and what it gets. Figures come from run views-2 (``make handoff`` and ``make check-views`` on the
-routed 115.2 MHz database of release 1.0, output in ``build/msr/views``) unless another run is named.
-Run signoff-4 is the whole sign-off run of the same database, with the verdict SIGNOFF PASS. The open
+and what it gets. Figures come from run views-4 (``make handoff`` and ``make check-views`` on the
+routed 115.2 MHz database of release 1.1, output in ``build/msr/views``) unless another run is named.
+Run signoff-5 is the whole sign-off run of the same database, with the verdict SIGNOFF PASS. The open
 items are listed at the end.
 
 Views
@@ -51,8 +51,8 @@ and ``ihp-sg13g2.min.magic.rules``). Sign-off does not use them, so the views do
 
 The timing views are written with the same cell Liberty as sign-off, which is the flow platform's
 revision 0.1.3 of the kit's library. The SRAM views are the kit's. Timed this way, the view sessions
-give exactly the slacks of run signoff-4 (setup +0.682, +2.899 and +3.463 ns, hold +0.219, +0.138
-and +0.080 ns at the slow, typical and fast corners).
+give exactly the slacks of run signoff-5 (setup +0.694, +2.971 and +3.497 ns, hold +0.211, +0.143
+and +0.084 ns at the slow, typical and fast corners).
 
 The SDC files are written from the session, so the mean-arrival reference of every port budget is
 resolved to a register clock pin (``-reference_pin``), and they need nothing but an SDC reader.
@@ -84,12 +84,12 @@ side.
 +---------+-----------------------+-----------------------+----------------------+----------------------+
 | Corner  | Input setup, worst    | Input hold, worst     | Output late, worst   | Output early, worst  |
 +=========+=======================+=======================+======================+======================+
-| slow    | -18.9 ps (pwdata[12]) | +19.9 ps              | -0.5 ps              | -0.4 ps              |
+| slow    | -18.9 ps (pwdata[5])  | +19.9 ps              | -0.5 ps              | -0.4 ps              |
 |         |                       | (s_axis_tdata[4])     |                      |                      |
 +---------+-----------------------+-----------------------+----------------------+----------------------+
 | typical | -9.7 ps               | +10.8 ps              | -0.4 ps              | -0.3 ps              |
 +---------+-----------------------+-----------------------+----------------------+----------------------+
-| fast    | -5.8 ps               | +5.5 ps               | -0.4 ps              | -0.3 ps              |
+| fast    | -5.8 ps               | +5.6 ps               | -0.4 ps              | -0.3 ps              |
 +---------+-----------------------+-----------------------+----------------------+----------------------+
 
 A difference is the view's figure less the flat one. The input differences come from the driver's slew
@@ -130,21 +130,21 @@ the demosaic and the scaler against these figures.
 
 +---------+-------------------+----------------------+----------------------+-------------------+
 | Corner  | clk insertion     | clk insertion,       | Earliest and latest  | pclk insertion    |
-|         | (mean)            | signoff-4            | clock pin in the     | (mean)            |
+|         | (mean)            | signoff-5            | clock pin in the     | (mean)            |
 |         |                   |                      | view                 |                   |
 +=========+===================+======================+======================+===================+
-| slow    | 2.344 ns          | 2.344 ns             | 2.004 to 2.621 ns    | 0.644 ns          |
+| slow    | 2.343 ns          | 2.343 ns             | 1.985 to 2.527 ns    | 0.642 ns          |
 +---------+-------------------+----------------------+----------------------+-------------------+
-| typical | 1.526 ns          | 1.526 ns             | 1.303 to 1.754 ns    | 0.410 ns          |
+| typical | 1.524 ns          | 1.524 ns             | 1.285 to 1.671 ns    | 0.409 ns          |
 +---------+-------------------+----------------------+----------------------+-------------------+
-| fast    | 1.074 ns          | 1.074 ns             | 0.913 to 1.268 ns    | 0.276 ns          |
+| fast    | 1.072 ns          | 1.072 ns             | 0.909 to 1.208 ns    | 0.275 ns          |
 +---------+-------------------+----------------------+----------------------+-------------------+
 
 The earliest and latest clock pins are the view's ``min_clock_tree_path`` and ``max_clock_tree_path``
-arcs for a rising clk, without derates or driver, at the first input slew of their tables. They span
+arcs for a rising clk, without derates or driver (scalar values in the views). They span
 the SRAM clock pins, which are placed ahead of the registers, as well as the registers. The
-specification's cap of 2.7 ns holds: the project's clock report gives 2.488 ns with the late derate at
-the slow corner, and the register skew is 0.565 ns (run own-1).
+specification's cap of 2.7 ns holds: the project's clock report gives 2.487 ns with the late derate at
+the slow corner, and the register skew is 0.461 ns (run own-2).
 
 pclk is asynchronous to clk. Every path between them is bounded by an 8.0 ns maximum delay and passes
 through a two-flop synchronizer or is held stable by a handshake. The pixel latency is exactly 24
@@ -158,8 +158,8 @@ Every data port is registered at the pins. Delays count from the mean clock arri
 registers, so the reference moves with the insertion above at each corner. An input delay of 3.3 ns
 means that the data reaches the pin at most 3.3 ns after the clock edge reaches that mean arrival.
 The written SDC names the register whose arrival is nearest the mean at the typical corner as the
-reference pin (``u_histogram.g_bin[59].count[15]_reg/CLK`` for clk and
-``u_config_cdc.transfer[78]_reg/CLK`` for pclk in views-2).
+reference pin (``u_engine.write_address_delay[32]_reg/CLK`` for clk and
+``u_status_cdc.snapshot[43]_reg/CLK`` for pclk in views-4).
 
 +-----------------------------------------+-------+-------------------+-------------------+
 | Ports                                   | Clock | Input delay,      | Output delay,     |
@@ -201,8 +201,8 @@ TopMetal2 straps at that pitch or closer and connect at every crossing, or the b
 holds.
 
 The specification's limit of 3% per rail covers the whole chip, and the drops of the levels add. The
-block takes 0.12% (1.42 mV of 1.20 V on VDD and 1.27 mV on VSS, at the typical corner and 47.3 mW,
-run signoff-4) from the crossings to its cells. The SoC's drop from the pads to the crossings must
+block takes 0.12% (1.33 mV of 1.20 V on VDD and 1.45 mV on VSS, at the typical corner and 47.2 mW,
+run signoff-5) from the crossings to its cells. The SoC's drop from the pads to the crossings must
 therefore stay within the remaining 2.88% (34.5 mV).
 
 Resets
@@ -232,7 +232,7 @@ Test
 
 For scan, drive test_mode and scan_en high and shift at 25 MHz. Every clock gate is open while scan_en
 is high. The chain lengths below were traced on the netlist of the release database
-(``tests/scan/chains.py``, run scan-2).
+(``tests/scan/chains.py``, run tests-1).
 
 +-------+-------------+--------------+-------+-------+
 | Chain | Input       | Output       | Clock | Flops |
@@ -245,7 +245,7 @@ is high. The chain lengths below were traced on the netlist of the release datab
 +-------+-------------+--------------+-------+-------+
 
 No chain is inverting, and all 6,538 scan flops are on the chains. The shift simulation through every
-chain passed on the final netlist in run scan-2.
+chain passed on the final netlist in run tests-1.
 
 The 120 MHz revision
 --------------------
@@ -257,36 +257,37 @@ parasitics (``make eco120-views`` runs both)::
       VIEW_SIGNOFF=signoff/msr_eco120.toml VIEW_SIGNOFF_ARGS="-D database=build/msr_eco120/6_final"
 
 Its pins, supply straps, scan chains, resets and port budgets are those above: the ECO keeps the
-ports, pins, outline, logic and clock topology (sign-off's frozen check, run eco120-so-1); 84 of the
-base's 58,685 instances are added, resized or moved, among them 40 hold delay cells. Its clock figures and slacks differ a little
-(run views-3, on the signoff configuration of the ECO):
+ports, pins, outline, logic and clock topology (sign-off's frozen check, run eco120-so-2); 60 of the
+base's 58,591 instances are added, resized or moved (run eco-check-3). Its clock figures and slacks
+differ a little (run views-5, on the signoff configuration of the ECO):
 
 +---------+-------------------+------------------+------------------+-------------------+
 | Corner  | clk insertion     | Setup at         | Hold             | pclk insertion    |
 |         | (mean)            | 8.333 ns         |                  | (mean)            |
 +=========+===================+==================+==================+===================+
-| slow    | 2.343 ns          | +0.508 ns        | +0.264 ns        | 0.644 ns          |
+| slow    | 2.343 ns          | +0.405 ns        | +0.211 ns        | 0.642 ns          |
 +---------+-------------------+------------------+------------------+-------------------+
-| typical | 1.525 ns          | +2.551 ns        | +0.176 ns        | 0.410 ns          |
+| typical | 1.524 ns          | +2.624 ns        | +0.149 ns        | 0.409 ns          |
 +---------+-------------------+------------------+------------------+-------------------+
-| fast    | 1.074 ns          | +3.115 ns        | +0.094 ns        | 0.276 ns          |
+| fast    | 1.072 ns          | +3.150 ns        | +0.087 ns        | 0.275 ns          |
 +---------+-------------------+------------------+------------------+-------------------+
 
 Each Liberty view of the ECO matches flat timing within the 20 ps tolerance (``make eco120-views``,
-run views-3): worst -19.7 ps input setup and +19.9 ps input hold at the slow corner, and under 12 ps
-at the typical and fast corners. Static drop is 0.12% (1.48 mV on VDD) and power 49.2 mW on the
-workload at 8.333 ns (run eco120-so-1).
+run views-5): worst -18.9 ps input setup and +19.9 ps input hold at the slow corner, and under 11 ps
+at the typical and fast corners. Static drop is 0.13% (1.39 mV on VDD, 1.51 mV on VSS) and power
+49.1 mW on the workload at 8.333 ns (run eco120-so-2).
 
 Open items
 ----------
 
-- The project's clock report misses three of its targets on the routed database (run own-1): at the
-  slow corner registers lie -0.217 to +0.348 ns around the mean clock arrival against 0.25 ns, all clk
-  sinks spread over 0.657 ns against 0.6 ns, and three SRAM clock pins lie outside the slow window of
-  0.15 to 0.35 ns ahead of the mean (five outside the fast window). Sign-off's timing and clock checks
-  pass with them. The SoC balances against the mean insertion above.
-- The kit's extra DRC rules passed on the base's GDS (run extra-2) and have not been run on the 120 MHz
-  GDS.
+- The project's clock report misses two of its targets on the routed database (run own-2): at the
+  slow corner the registers lie -0.211 to +0.251 ns around the mean clock arrival against 0.25 ns,
+  and three SRAM clock pins (banks 0, 2 and 7) lie outside the slow window of 0.15 to 0.35 ns ahead of
+  the mean, bank 7 outside the fast window too. Register skew and the spread of all clk sinks pass.
+  Sign-off's timing and clock checks pass with them. The SoC balances against the mean insertion above.
+- The kit's extra DRC rules passed on release 1.0's base GDS (run extra-2). On the release 1.1 GDS of
+  both revisions they were still running when these notes were written (runs extra-3 and extra-4);
+  the README gives their verdict once they end.
 - The Liberty views hold no shift-mode arcs.
 - The input arcs ignore the driver's slew, and at the slow corner their hold figure is 0.1 ps inside
   the 20 ps tolerance.

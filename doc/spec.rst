@@ -397,11 +397,19 @@ capacitance over the SRAMs, and the weak gates then took 0.40 to 0.72 ns. The hi
 24 registers hang on full leaf nets, where the buffer's own 0.1 ns can't be taken back higher up, so
 they keep the bare gate.
 
+A register leaf whose input wire is longer than 600 um is fed from the input of its driver, one
+buffer earlier. Only wires across the bank block are that long: the two north-east bank-port leaves
+fed over about 780 um up the east column arrived up to 0.31 ns after the mean once routed, while the
+estimate had balanced them (runs clock-f1 and tree-try-2).
+
 Each gated branch is then brought within 0.06 ns of the ungated registers' mean by a short delay
 chain at its gate, and a branch that is late is fed one buffer higher up. Each SRAM clock pin gets a
-strong buffer at an early tree net and a chain sized in 20 ps steps from the measured delays of
-sg13g2_dlygate4sd1_1, sg13g2_buf_4 and sg13g2_buf_2, aimed at 0.275 ns ahead of the mean register
-arrival with 15 ps of tolerance.
+strong buffer beside the nearest ungated tree net that leads the mean by enough, and a chain at the
+pin sized in 20 ps steps from the measured delays of sg13g2_dlygate4sd1_1, sg13g2_buf_4 and
+sg13g2_buf_2, aimed at 0.275 ns ahead of the mean register arrival with 15 ps of tolerance. No least
+chain is asked for: release 1.0 asked for 0.42 ns, which only the leaf nets at the top of the bank
+columns could give, and the first chain cell at the end of their long wires took two to three times
+its table delay (run clock-f1).
 
 The tree is built and balanced on the placement estimate with the clock wires' capacitance scaled by
 1.13. That is the ratio of sign-off's extracted capacitance (slow corner, maximum RC) to the tree
@@ -481,7 +489,8 @@ Timing plan
   with that margin. The last 120 MHz round repairs with 70 ps: the flow times with the kit's cell
   Liberty (revision 0.1.4), which reads fast-corner hold a few ps better than the copy that sign-off
   times with (revision 0.1.3), and a 50 ps repair left one endpoint at +0.046 ns in sign-off on an
-  earlier base (run eco120-r1). The released 120 MHz database keeps +0.094 ns (run eco120-so-1).
+  earlier base (run eco120-r1). The 120 MHz database of release 1.0 kept +0.094 ns (run eco120-so-1),
+  and that of release 1.1 keeps +0.087 ns (run eco120-so-2).
 - Hold buffers may take setup slack only down to 0.40 ns at 8.680 ns, which is 0.347 ns for the
   shorter period and 50 ps to spare, so the closing database keeps positive setup at 8.333 ns.
 - Every port is registered at the pin. APB reads return data from a register one cycle after the

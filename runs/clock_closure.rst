@@ -201,15 +201,81 @@ had to be rebuilt from the tree, signed off and taken through the ECO again in t
 It is the next step for the tree stage, together with a tree net in the north-east channel for the
 bank-port leaves that the east-column wire now feeds.
 
+Attempt 5: the trial's tree stage and the north-east leaves, in the release flow
+--------------------------------------------------------------------------------
+
+Commit bc62035 took attempt 4 into flow/msr/clock.tcl (no least chain) and added one rule to the
+tree stage: a register leaf whose input wire is longer than 600 um is fed from the input of its
+driver, one buffer earlier. On the unchanged placement the tree stage applied it to the two
+north-east bank-port leaves that the east-column wire had made the latest registers in tree-try-2::
+
+    clock: clkbuf_leaf_145_clock_trunk_net_3_regs fed from clknet_5_23_0_clock_trunk_net_3_regs, one buffer earlier, in place of 771 um from clkbuf_7_94__f_clock_trunk_net_3_regs
+    clock: clkbuf_leaf_146_clock_trunk_net_3_regs fed from clknet_5_23_0_clock_trunk_net_3_regs, one buffer earlier, in place of 786 um from clkbuf_7_95__f_clock_trunk_net_3_regs
+    clock: 2 register leaves with input wires over 600.0 um fed one buffer earlier
+
+The whole flow then ran from an empty build in a clean clone, as ``make -j 3 signoff`` (run clean-1).
+After detailed routing, before any trim, the kit's nominal extraction (run clock-n1) no longer lists
+those leaves among the registers more than 0.2 ns late; the late ones are the gated capture branches
+of banks 4 and 5 (up to +0.354 ns), which route-eco and route-trim then trim. On the final database
+with the sign-off command's parasitics (run own-2, ``make own-checks`` inside clean-1)::
+
+    FAIL  clk register band  registers from -0.211 to +0.251 ns of the mean (within 0.25)
+    PASS  clk skew           register arrivals spread over 0.461 ns, 2.276 to 2.738 (at most 0.6)
+    FAIL  SRAM offset        g_bank[0].u_bank.u_sram.u_macro/A_CLK at 2.350 ns, 0.137 ns ahead of the mean (0.15 to 0.35)
+    FAIL  SRAM offset        g_bank[2].u_bank.u_sram.u_macro/A_CLK at 2.360 ns, 0.127 ns ahead of the mean (0.15 to 0.35)
+    FAIL  SRAM offset        g_bank[7].u_bank.u_sram.u_macro/A_CLK at 2.450 ns, 0.038 ns ahead of the mean (0.15 to 0.35)
+    PASS  clk spread         SRAM pins and registers spread over 0.576 ns (at most 0.6)
+
++---------------------------------+---------------------+---------------------+---------------------+
+| Figure                          | Release 1.0 (own-1) | tree-try-2, final   | Release 1.1 (own-2) |
++=================================+=====================+=====================+=====================+
+| Insertion, slow / fast          | 2.488 / 1.147 ns    | 2.477 / 1.139 ns    | 2.487 / 1.145 ns    |
++---------------------------------+---------------------+---------------------+---------------------+
+| Registers around the mean, slow | -0.217 to +0.348 ns | -0.213 to +0.307 ns | -0.211 to +0.251 ns |
++---------------------------------+---------------------+---------------------+---------------------+
+| Registers around the mean, fast | -0.107 to +0.225 ns | -0.103 to +0.194 ns | -0.103 to +0.165 ns |
++---------------------------------+---------------------+---------------------+---------------------+
+| Register skew, slow             | 0.565 ns            | 0.520 ns            | 0.461 ns            |
++---------------------------------+---------------------+---------------------+---------------------+
+| All clk sinks, slow / fast      | 0.657 / 0.379 ns    | 0.633 / 0.350 ns    | 0.576 / 0.321 ns    |
++---------------------------------+---------------------+---------------------+---------------------+
+| SRAM leads inside the window,   | 6 / 4 of 9          | 9 / 9 of 9          | 6 / 8 of 9          |
+| slow / fast                     |                     |                     |                     |
++---------------------------------+---------------------+---------------------+---------------------+
+
+The leaf rule did what it was for: the spread of all clk sinks passes at both corners, and the
+register band misses by 1 ps at the slow corner. Three SRAM leads fell out of the slow window, and
+run clock-n2 traced both causes on the route-trim database with that database's sign-off
+parasitics, against its input (5_3_eco.odb) with its own:
+
+- Bank 7: route-trim measured a lead of 0.335 ns, inside the window but 0.06 ns above the trim's aim
+  of 0.275 ns, and gave the pin a chain of one sg13g2_buf_2 where it had none. With no old chain to
+  take the place of, the trim puts the new cell at the SRAM instance's origin, (1795, 582) um, not at
+  its clock pin, so the sg13g2_buf_2 drives the long wire to the pin: 0.438 ns of slew at A_CLK and
+  0.32 ns for a cell that the table puts at 0.105 ns. The lead fell to 0.038 ns.
+- Banks 0 and 2: route-trim fed bank 4's capture gate from the input of its driver, delaynet_10_clk,
+  after it had measured the SRAM pins. The gate's wire from (1140, 987) um loads that net, the input
+  slew of clkbuf_leaf_1_clock_trunk_net_3 below it rose from 0.160 to 0.289 ns and its arrival by
+  0.087 ns, and the SRAM source buffers of banks 0 and 2, two levels below, arrive 0.126 ns later.
+  Both leads fell from about 0.26 to 0.13 ns.
+
+Both are faults of the routed trim, not of the tree stage: the first a placement rule for a chain
+that did not exist before, the second an order in which a change is made after the pins that it
+moves were measured. Fixing them needs a rerun from route-trim, then the sign-off run, the ECO and
+the extra DRC rules again (over three hours for the last), which did not fit beside the release
+1.1 runs.
+
 What is left
 ------------
 
-The cause is the same in all three attempts: clock nets that cross the bank block over the SRAMs are
-estimated well below their routed capacitance, and every trim measures a change only after it is
-routed. Feeding the SRAM chains and the far leaves from tree nets inside the channels, so that no
-clock wire crosses a macro, would remove it. That is a tree-stage change and needs a rebuild from the
-tree, which the release does not carry; attempt 4 is that change for the SRAM feeds, and it closes
-the SRAM offsets in a trial. The register band, the SRAM offsets and the spread of all clk sinks stay
-in signoff/pending with the figures of the release database (run own-1). They are targets
-of the specification's clock plan; the sign-off command's timing, clock and electrical checks pass
-with them (signoff-4).
+Attempt 5 closed the spread of all clk sinks and brought the register band to 1 ps of its limit; the
+north-east leaves, the cause that attempts 1 to 4 had left, are gone. What remains are three SRAM
+leads, and both of their causes are in the routed trim (route-trim), not in the tree: a chain that is
+new for an SRAM pin must stand at that pin, just outside the halo, as the tree stage puts it, and a
+gate fed one level up changes the arrival of everything below the net that it joins, so the SRAM pins
+must be measured after such a move, in a session of their own. The register band's last picosecond
+sits on gated branches that the same stage trims. These are changes to route-trim and need a rebuild
+from that stage, the sign-off runs, the ECO and the extra DRC rules again. The register band and the
+SRAM offsets stay in signoff/pending with the figures of release 1.1 (run own-2). They are targets of
+the specification's clock plan; the sign-off command's timing, clock and electrical checks pass with
+them (signoff-5).

@@ -8,79 +8,89 @@ block `msr` is one flat level in IHP SG13G2 with nine SRAMs, in two revisions: t
 115.2 MHz pixel clock (8.680 ns) and a 120.0 MHz revision (8.333 ns) made by timing ECO on the base's
 routed database.
 
-## Release 1.0
+## Release 1.1
 
-**Both revisions are signed off.** `signoff run signoff/msr.toml` gave SIGNOFF PASS on the base
-(run signoff-4, 29 checks, recorded in `runs/signoff.csv`), and `signoff run signoff/msr_eco120.toml`
-gave SIGNOFF PASS on the 120 MHz database (run eco120-so-1, 30 checks, its frozen keeps among them).
-The release runs, `signoff run --release` on each configuration at commit 7ea37ab, gave SIGNOFF PASS
-under the release bars too, with their figures within 2% of the record (runs release-1, 30 checks,
-and release-2, 31 checks).
+**Both revisions are signed off.** Release 1.1 rebuilt both databases in a clean clone from an empty
+build with one command, `make -j 3 signoff SIGNOFF_CORES=5 SIGNOFF_ARGS=--record`, at commit
+bc62035 (run clean-1, about 3 hours for the flow, the ECO, both sign-off runs, the own scripts and
+the tests). In it `signoff run signoff/msr.toml` gave SIGNOFF PASS on the base (run signoff-5, 28
+checks) and `signoff run signoff/msr_eco120.toml` gave SIGNOFF PASS on the 120 MHz database (run
+eco120-so-2, 29 checks, its frozen keeps among them); both renewed `runs/signoff.csv`. The lock check
+is not applicable in a clone that has no specification lock folder beside it. The release runs in the
+project checkout, `signoff run --release` on each configuration at commit 6338fc1, gave SIGNOFF PASS
+with the lock and the record checks (runs release-3, 30 checks, and release-4).
 
-Release 1.0 is commit 7ea37ab: its figures come from the runs above. The databases were built in an
-empty build folder from the flow at commit cccaeba (runs rebuild-1 to drv-1) and the ECO at 5e671d0.
-Later commits change documents, records, the pending list and one comment in flow/lib/route_hold.tcl;
-that comment makes `make finish` rerun route-hold and the stages after it. `make finish` and
-`make eco120` rebuild both databases.
+Release 1.1 differs from release 1.0 (commit 7ea37ab) in the tree stage only: each SRAM clock is fed
+from a tree net near it, and the two north-east bank-port leaves, which a 780 um wire over the east
+bank column made the latest registers, are fed one buffer earlier (runs/clock_closure.rst, attempt
+5). The clean run also found that the views' sign-off extraction, given its database as
+`build/msr/../../build/msr/6_final`, left a symlinked build folder and read another checkout's
+database; commit 6338fc1 fixed the path, and the views of both revisions were built and checked again
+in the same build (runs views-4 and views-5). `make finish` and `make eco120` rebuild both databases.
 
-The kit's extra DRC rules, which a release run leaves out above 10,000 cells, ran beside the release
-runs on the base's GDS (signoff/msr_extra.toml, run extra-2): drc PASS with no marker, in 3 h 24 min.
-They have not been run on the 120 MHz GDS.
+Not in this release's verdict yet: the kit's extra DRC rules, which a release run leaves out above
+10,000 cells, on the release 1.1 GDS of both revisions (signoff/msr_extra.toml and
+signoff/msr_eco120_extra.toml, runs extra-3 and extra-4). They run for over three hours and had not
+ended when this was written. Their first start in clean-1 ran the deck flat on one thread (at two
+cores) and was stopped after 90 minutes; they were started again at four cores, where the command
+runs six tiles. On release 1.0's base GDS the same rules gave drc PASS with no marker (run extra-2).
 
-Still open, in `signoff/pending` with its figure where it has one:
+Still open, in `signoff/pending` with its figure:
 
-- three targets of the project's own clock report on the routed databases: at the slow corner the
-  registers lie -0.217 to +0.348 ns around the mean clock arrival against 0.25 ns, all clk sinks spread
-  over 0.657 ns against 0.6 ns, and three SRAM clock pins lie outside the slow window of 0.15 to
-  0.35 ns ahead of the mean (five outside the fast window of 0.06 to 0.35 ns) (run own-1). The sign-off
-  command's timing and clock checks pass with them. Four attempts and the traced cause are in
-  runs/clock_closure.rst. The fourth, a trial of the tree stage outside the release (runs tree-try-1
-  and tree-try-2), put every SRAM lead inside both windows, met every fast-corner target and passed
-  the sign-off command, and left the slow band at +0.307 ns and the spread at 0.633 ns.
-- `make signoff` as one command in a clean clone was not run for this release. Its parts were run
-  one target at a time in one empty build folder (runs rebuild-1 to release-2), and the target as
-  written waits for the extra DRC run and fails while the clock report fails.
+- two targets of the project's own clock report (run own-2 on the base, own-eco-2 on the 120 MHz
+  database, which has the same clock): at the slow corner the registers lie -0.211 to +0.251 ns around
+  the mean clock arrival against 0.25 ns (1 ps over), and three SRAM clock pins (banks 0, 2 and 7) lie
+  outside the slow window of 0.15 to 0.35 ns ahead of the mean, bank 7 outside the fast window too.
+  Register skew (0.461 ns), insertion (2.487 ns) and the spread of all clk sinks (0.576 ns against
+  0.6 ns) pass, and the fast corner's band and spread pass. Both misses come from the routed trim
+  stage, traced in run clock-n2: a new chain cell for bank 7 was put at the SRAM's origin instead of
+  its clock pin, and bank 4's gate was fed one level up after the SRAM pins had been measured, which
+  delayed the source buffers of banks 0 and 2. The sign-off command's timing and clock checks pass
+  with them.
+- `make signoff` did not pass as one command: in clean-1 the views part failed on the extraction path
+  above, and the own checks fail on the clock report. Its other parts passed.
 
-![Routed msr, run signoff-4](runs/final.png)
+![Routed msr, run signoff-5](runs/final.png)
 
-The picture shows the routed base database of signoff-4 over a dimmed supply grid: the eight 512x64
-node banks (grey) in two columns of four at the core's west and east edges, each pair of bank rows
-facing a channel with the bank ports' registers and hold buffers (olive and orange), and the
-column-sum SRAM below the west column. The spine between the columns holds the surround engine (red),
-the upsampler (green), the retinex stage (pink) and the histogram (grey). The south band carries the
-pixel path from the west pins to the east pins: video input (purple), luma (blue), decimator (cyan),
-restore (brown) and statistics (navy). Clock tree cells are black.
+The picture shows the routed base database of release 1.1 (run picture-2) over a dimmed supply grid:
+the eight 512x64 node banks (grey) in two columns of four at the core's west and east edges, each pair
+of bank rows facing a channel with the bank ports' registers and hold buffers (olive and orange), and
+the column-sum SRAM below the west column. The spine between the columns holds the surround engine
+(red), the upsampler (green), the retinex stage (pink) and the histogram (grey). The south band
+carries the pixel path from the west pins to the east pins: video input (purple), luma (blue),
+decimator (cyan), restore (brown) and statistics (navy). Clock tree cells are black.
 
 ## Targets and results
 
-Figures of the base come from run signoff-4 and of the 120 MHz revision from run eco120-so-1 unless
-another run is named. Slack is the worst over both modes.
+Figures of the base come from run signoff-5 and of the 120 MHz revision from run eco120-so-2 (both
+in clean-1) unless another run is named. Slack is the worst over both modes.
 
 | Target | Specification | Base, 8.680 ns | 120 MHz revision, 8.333 ns |
 |---|---|---|---|
-| Pixel clock, slow corner with OCV | 8.680 ns and, after ECO, 8.333 ns | setup +0.682 ns (func) and +1.146 ns (shift), TNS 0 | setup +0.508 ns (func), TNS 0; goal period_ns 8.333 met |
-| Hold at slow, typical, fast | no negative slack; the specification's 50 ps ECO margin | +0.219, +0.138, +0.080 ns | +0.264, +0.176, +0.094 ns |
+| Pixel clock, slow corner with OCV | 8.680 ns and, after ECO, 8.333 ns | setup +0.694 ns (func) and +6.066 ns (shift), TNS 0 | setup +0.405 ns (func), TNS 0; goal period_ns 8.333 met |
+| Hold at slow, typical, fast | no negative slack; the specification's 50 ps ECO margin | +0.211, +0.143, +0.084 ns | +0.211, +0.149, +0.087 ns |
 | APB clock | 20 ns, asynchronous | passes | passes |
-| Scan shift | 40 ns, 8 chains | shift mode passes; own shift simulation passes (886 to 887 flops, 330 on pclk; run scan-2) | shift mode passes |
+| Scan shift | 40 ns, 8 chains | shift mode passes; own shift simulation passes (886 to 887 flops, 330 on pclk; run tests-1) | shift mode passes |
 | Latency | at most 28 clocks, fixed | 24 clocks for every beat (bench) | the same netlist logic (equiv, frozen logic) |
 | Throughput | one pixel per clock | pixels_per_clock = 1.0 | 1.0 |
-| Outline | 1.6:1 at 52% utilization, die at most 4,270,000 um2 | 2,612.0 x 1,632.5 um (4,264,090 um2, 1.600:1), 51.5% placed (run own-1), 53.7% routed | the same die, 53.7% |
-| Pins and layers | video west and east, APB and test south, clk south-west; signals Metal1 to Metal5 | floorplan check passes (run own-1); routing check passes | pins, pin order and outline frozen |
-| Clock insertion and skew | at most 2.7 ns and 0.6 ns | 2.488 ns insertion, 0.565 ns register skew (own-1); sign-off clock checks pass, port skew 0.114 ns | 2.488 ns, 0.565 ns |
-| Register band and clk spread | registers within 0.25 ns of the mean, all clk sinks within 0.6 ns | -0.217 to +0.348 ns, 0.657 ns at the slow corner; fast corner passes (missed, own-1) | -0.216 to +0.349 ns, 0.653 ns (missed) |
-| SRAM clock offset | the specification's window, 0.15 to 0.35 ns (slow) and 0.06 to 0.35 ns (fast) ahead of the mean | six of nine inside at the slow corner, four at the fast (missed, own-1) | the same |
+| Outline | 1.6:1 at 52% utilization, die at most 4,270,000 um2 | 2,612.0 x 1,632.5 um (4,264,090 um2, 1.600:1), 51.5% placed (run own-2), 53.7% routed | the same die, 53.7% |
+| Pins and layers | video west and east, APB and test south, clk south-west; signals Metal1 to Metal5 | floorplan check passes (run own-2); routing check passes | pins, pin order and outline frozen |
+| Clock insertion and skew | at most 2.7 ns and 0.6 ns | 2.487 ns insertion, 0.461 ns register skew (own-2); sign-off clock checks pass, port skew 0.087 ns | 2.487 ns, 0.462 ns (own-eco-2) |
+| Register band and clk spread | registers within 0.25 ns of the mean, all clk sinks within 0.6 ns | -0.211 to +0.251 ns (missed by 1 ps), 0.576 ns at the slow corner; fast corner passes (own-2) | the same (own-eco-2) |
+| SRAM clock offset | the specification's window, 0.15 to 0.35 ns (slow) and 0.06 to 0.35 ns (fast) ahead of the mean | six of nine inside at the slow corner, eight at the fast (missed, own-2) | the same |
 | Electrical | Liberty's slew, capacitance and fanout | 0 misses in both modes at every corner (19 of 19 items) | 0 misses |
-| DRC and LVS | no marker, every pin on its net | DRC 0 markers with the main rules, and with the extra rules (extra-2); LVS passes | DRC 0 markers with the main rules (extra rules not run), LVS passes |
-| Static IR drop | at most 3% per rail | 0.12% (1.42 mV) at the 544 TopMetal2 crossings of each rail | 0.12% (1.48 mV) |
-| Power | workload at the signed-off period | 47.3 mW, 21.1 mW of it in the clock network | 49.2 mW, 21.9 mW in the clock network |
-| ECO size | at most 4% of the instances changed or moved, no flop added, clock topology kept | - | 84 of 58,685 (0.14%), 0 registers added, clock topology unchanged (ECO check) |
-| Size | about 33,000 cells (an estimate); the limits' ceiling of 66,000 | 44,734 logic cells at SECTIONS = 2; 58,676 placed cells | 58,722 placed cells |
-| Hand-off views | Liberty within the notes' tolerance of flat timing | PASS at every corner within 20 ps, worst +19.9 ps (run views-2) | PASS at every corner within 20 ps, worst +19.9 ps (run views-3) |
+| DRC and LVS | no marker, every pin on its net | DRC 0 markers with the main rules (extra rules running, extra-3); LVS passes | DRC 0 markers with the main rules (extra rules running, extra-4); LVS passes |
+| Static IR drop | at most 3% per rail | 0.12% (1.45 mV on VSS, 1.33 mV on VDD) at the 544 TopMetal2 crossings of each rail | 0.13% (1.51 mV) |
+| Power | workload at the signed-off period | 47.2 mW, 20.9 mW of it in the clock network | 49.1 mW, 21.7 mW in the clock network |
+| ECO size | at most 4% of the instances changed or moved, no flop added, clock topology kept | - | 60 of 58,591 (0.10%), 0 registers added, clock topology unchanged (run eco-check-3) |
+| Size | about 33,000 cells (an estimate); the limits' ceiling of 66,000 | 44,734 logic cells at SECTIONS = 2; 58,591 instances | 58,648 instances |
+| Hand-off views | Liberty within the notes' tolerance of flat timing | PASS at every corner within 20 ps, worst +19.9 ps (run views-4) | PASS at every corner within 20 ps, worst +19.9 ps (run views-5) |
 
 Each run is listed in [runs/runs.rst](runs/runs.rst) with its commit, and the records beside it give
 the reports' own lines: runs/electrical_closure.rst (slew, capacitance and fanout),
 runs/clock_closure.rst (the clock tree), runs/eco120_round1.rst and runs/eco120_round2.rst (the 120 MHz
-ECO) and runs/views.rst (the hand-off views).
+ECO of release 1.0), runs/eco120_release11.rst (the same rounds on the release 1.1 base) and
+runs/views.rst (the hand-off views).
 
 ## What is closed and what is open
 
@@ -90,7 +100,8 @@ with its rule check, the hand-off views of both revisions with their check, scan
 simulation, the four-state reset simulation, the full-size frame test and the integration notes.
 Both sign-off configurations pass with every check of the command.
 
-Open: the three clock report targets above, and the extra DRC rules on the 120 MHz GDS. The RTL is
+Open: the two clock report targets above, the extra DRC rules' verdict on the release 1.1 GDS of
+both revisions, and a passing `make signoff` as one command. The RTL is
 frozen at commit 36449a4. The cell count is above the requirement's estimate of 33,000, as the
 specification's sizing section explains; the specification's limits set a ceiling of 66,000, which
 both revisions meet.
@@ -124,9 +135,9 @@ instances changed or moved over all rounds together, no register added or remove
 with the same nets, drivers and sinks, its cells changed in drive strength only. `make eco120-check`
 runs it on every round and on the final database. `make eco120-check-fault` builds a database from
 the base that splits a clock net with a new buffer, turns a clock buffer into a delay cell, adds a
-flop and moves 5% of the cells, and requires all four items to fail (they do on the release base:
-2,937 instances or 5.00%, one register added, two clock net differences, one clock cell of another
-function).
+flop and moves 5% of the cells, and requires all four items to fail (they do on the release 1.1
+base, run eco-fault-3: 2,932 instances or 5.00%, one register added, two clock net differences, one
+clock cell of another function).
 
 | Command | What it does |
 |---|---|
@@ -145,14 +156,15 @@ The rounds are described in runs/eco120_round1.rst and runs/eco120_round2.rst.
 |---|---|
 | `make test` | what CI runs: model tests, the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks and the floorplan and scan check, the early sign-off run, and the four-state reset simulation |
 | `make place` | synthesis, floorplan, scan, power grid and placement into `build/msr/` |
-| `make finish` | every stage of the base to `build/msr/6_final.{odb,def,v,gds,spef}` (about 100 minutes at 8 threads, run rebuild-1 to drv-1) |
+| `make finish` | every stage of the base to `build/msr/6_final.{odb,def,v,gds,spef}` (about 110 minutes at 8 threads, run clean-1) |
 | `make eco120` | the 120 MHz rounds on the base database into `build/msr_eco120/` |
 | `make handoff`, `make check-views` | the hand-off views of the routed database (`VIEW_DB`, `VIEW_OUT`) and their comparison with flat timing, as the integration notes describe |
 | `make own-checks` | floorplan check, clock report at the slow and fast corners on sign-off's parasitics, slack at 8.333 ns |
 | `make fullframe` | three 2,688 x 1,520 frames through the RTL against the model |
 | `make fourstate`, `make fourstate-netlist`, `make scan-sim` | the project's own reset and scan shift simulations |
 | `make picture` | the layout picture of the routed base (`build/msr/reports/layout.png`, copied to runs/final.png) |
-| `make signoff` | both revisions to GDS with their views, the sign-off command on both, the extra DRC rules beside them, and the own scripts; it fails while any own check fails |
+| `make -j 3 signoff` | both revisions to GDS with their views, the sign-off command on both, the extra DRC rules on both GDS, the own scripts and the tests, each part with its own status under `build/verdicts/`; it fails while any part fails (about 3 hours, and the extra DRC rules over three more) |
+| `make signoff-report` | the verdict of each part's last run, also after a part was run again alone (`make signoff-views`, `make signoff-extra` and the like) |
 
 Deliverables of each revision: GDS (`6_final.gds`), netlist (`6_final.v`), DEF and database in
 `build/msr/` and `build/msr_eco120/`; abstract LEF, Liberty and SPEF at the slow, typical and fast
