@@ -117,3 +117,25 @@ stay under 1 ps at every corner in both. Each view session repeats its sign-off 
 +0.682 and +0.508 ns at the slow corner, hold +0.080 and +0.094 ns at the fast one). The slow
 corner's input figures sit within 0.3 ps of the 20 ps tolerance in both revisions, since the views'
 input arcs ignore the driver's slew; that weakness is listed in the integration notes.
+
+Release 1.1 (views-4, views-5)
+------------------------------
+
+``make signoff-views`` in the build of run clean-1, after commit 6338fc1 fixed the path by which
+the views' sign-off extraction found its database (in clean-1 it read another checkout's database and
+the view session stopped on the unannotated drivers, run views-4a)::
+
+    PASS  views slow: input setup worst difference -0.0189 ns at pwdata[5] (flat 1.7012 ns), tolerance 0.020 ns
+    PASS  views slow: input hold worst difference +0.0199 ns at s_axis_tdata[4] (flat 1.2346 ns), tolerance 0.020 ns
+    PASS  views typ: input hold worst difference +0.0108 ns at s_axis_tdata[4] (flat 0.8421 ns), tolerance 0.020 ns
+    PASS  views fast: input hold worst difference +0.0056 ns at s_axis_tdata[4] (flat 0.6290 ns), tolerance 0.020 ns
+
+    PASS  views slow: input setup worst difference -0.0189 ns at pwdata[5] (flat 1.7013 ns), tolerance 0.020 ns
+    PASS  views slow: input hold worst difference +0.0199 ns at s_axis_tdata[4] (flat 1.2346 ns), tolerance 0.020 ns
+    PASS  views typ: input hold worst difference +0.0108 ns at s_axis_tdata[4] (flat 0.8421 ns), tolerance 0.020 ns
+    PASS  views fast: input hold worst difference +0.0055 ns at s_axis_tdata[4] (flat 0.6290 ns), tolerance 0.020 ns
+
+The first block is the base (views-4), the second the 120 MHz revision (views-5). Output differences
+stay under 1 ps at every corner in both. Each view session repeats its sign-off run's slacks (setup
++0.694 and +0.405 ns at the slow corner, hold +0.084 and +0.087 ns at the fast one, signoff-5 and
+eco120-so-2).
