@@ -361,6 +361,107 @@ Checks of the sign-off command on the sources:
 |             |         | those parasitics: slow band -0.213 to +0.307 ns and spread 0.633 ns    |
 |             |         | miss, every other slow and fast target passes                          |
 +-------------+---------+------------------------------------------------------------------------+
+| clean-1     | bc62035 | make -j 3 signoff SIGNOFF_CORES=5 SIGNOFF_ARGS=--record in a clean     |
+|             |         | clone with an empty build: every stage from synthesis (flow about 110  |
+|             |         | min at 8 threads), the ECO, both sign-off runs with their own checks,  |
+|             |         | the tests; base and 120 MHz SIGNOFF PASS (signoff-5, eco120-so-2),     |
+|             |         | tests pass (tests-1), views fail on the extraction path (views-4a),    |
+|             |         | own checks fail on the clock report (own-2, own-eco-2); stopped by     |
+|             |         | hand after that, with the extra DRC rules still running flat (extra-   |
+|             |         | stop-1)                                                                |
++-------------+---------+------------------------------------------------------------------------+
+| clock-n1    | bc62035 | project's clock report on clean-1's 5_route.odb, extracted with the    |
+|             |         | kit's nominal rules, before any trim: band -0.222 to +0.354 ns (the    |
+|             |         | gated capture branches of banks 4 and 5), the north-east bank-port     |
+|             |         | leaves no longer among the registers 0.2 ns late, SRAM leads 0.173 to  |
+|             |         | 0.353 ns, spread 0.707 ns                                              |
++-------------+---------+------------------------------------------------------------------------+
+| signoff-5   | bc62035 | signoff run signoff/msr.toml -j 5 --record in clean-1: SIGNOFF PASS,   |
+|             |         | 28 checks (lock not applicable in the clone), setup +0.694 ns, hold    |
+|             |         | +0.211/+0.143/+0.084 ns, electrical 19 of 19, DRC 0 markers, LVS pass, |
+|             |         | IR 0.12%, 47.2 mW; renewed runs/signoff.csv                            |
++-------------+---------+------------------------------------------------------------------------+
+| own-2       | bc62035 | make own-checks in clean-1 on the signoff-5 parasitics: floorplan      |
+|             |         | check pass (51.5% placed); clock report slow: insertion 2.487 ns, skew |
+|             |         | 0.461 ns, spread 0.576 ns pass, band -0.211 to +0.251 ns and SRAM      |
+|             |         | banks 0, 2, 7 (0.137, 0.127, 0.038 ns) fail; fast: bank 7 (0.044 ns)   |
+|             |         | fails, the rest pass; slack at 8.333 ns +0.337 ns                      |
++-------------+---------+------------------------------------------------------------------------+
+| clock-n2    | bc62035 | clock paths of banks 0, 2 and 7 on clean-1's 5_3_eco.odb and           |
+|             |         | 5_4_trim.odb, each with its own sign-off parasitics: bank 7's new      |
+|             |         | sg13g2_buf_2 at the SRAM origin (1795, 582) um, 0.438 ns slew at       |
+|             |         | A_CLK; clkbuf_leaf_1 input slew 0.160 to 0.289 ns after bank 4's gate  |
+|             |         | joined delaynet_10_clk, banks 0 and 2 0.126 ns later                   |
+|             |         | (runs/clock_closure.rst)                                               |
++-------------+---------+------------------------------------------------------------------------+
+| eco120-so-2 | bc62035 | signoff run signoff/msr_eco120.toml -j 5 --record in clean-1 on the    |
+|             |         | ECO of the release 1.1 base: SIGNOFF PASS, 29 checks (lock not         |
+|             |         | applicable), frozen 6 of 6, setup +0.405 ns, hold +0.211/+0.149/+0.087 |
+|             |         | ns, 49.1 mW, IR 0.13%                                                  |
++-------------+---------+------------------------------------------------------------------------+
+| eco-check-3 | bc62035 | make eco120-check in clean-1: round 1, round 2 and the final database  |
+|             |         | pass all four items; 60 of 58,591 instances (0.10%), 0 registers       |
+|             |         | added, 0 clock differences (runs/eco120_release11.rst)                 |
++-------------+---------+------------------------------------------------------------------------+
+| own-eco-2   | bc62035 | make eco120-own-checks in clean-1: clock report as own-2 (band +0.251  |
+|             |         | ns, skew 0.462 ns, SRAM banks 0, 2, 7 slow and 7 fast miss), slack at  |
+|             |         | 8.333 ns +0.402 ns, ECO rules pass                                     |
++-------------+---------+------------------------------------------------------------------------+
+| tests-1     | bc62035 | in clean-1: make fourstate, fourstate-netlist, scan-sim (8 chains, 886 |
+|             |         | to 887 flops and 330 on pclk) and fullframe all pass                   |
++-------------+---------+------------------------------------------------------------------------+
+| views-4a    | bc62035 | make handoff in clean-1: FLOW-FAIL, the view parasitics did not fit    |
+|             |         | the database (1,432 drivers partly annotated); the extraction was      |
+|             |         | given build/msr/../../build/msr/6_final, which left the symlinked      |
+|             |         | build folder and read the project checkout's release 1.0 database;     |
+|             |         | fixed in 6338fc1                                                       |
++-------------+---------+------------------------------------------------------------------------+
+| views-4     | 6338fc1 | make signoff-views in the clean-1 build: base views PASS at every      |
+|             |         | corner within 20 ps, worst +19.9 ps (slow input hold, s_axis_tdata[4]) |
+|             |         | and -18.9 ps (slow input setup, pwdata[5]); view sessions repeat       |
+|             |         | signoff-5's slacks                                                     |
++-------------+---------+------------------------------------------------------------------------+
+| views-5     | 6338fc1 | the same for the 120 MHz database (make eco120-views): PASS at every   |
+|             |         | corner, worst +19.9 and -18.9 ps at the slow corner                    |
++-------------+---------+------------------------------------------------------------------------+
+| extra-      | bc62035 | the extra DRC rules in clean-1 at two cores: the command ran the deck  |
+| stop-1      |         | flat on one thread; stopped after about 90 minutes with no verdict,    |
+|             |         | restarted as extra-3 and extra-4                                       |
++-------------+---------+------------------------------------------------------------------------+
+| extra-3     | 6338fc1 | signoff run signoff/msr_extra.toml --only drc -j 4 on the release 1.1  |
+|             |         | base GDS (make signoff-extra): six tiles; at landing the front, back   |
+|             |         | and well decks and tiles 1, 2, 3 and 5 had ended with no marker in the |
+|             |         | command's tile reports, tiles 0 and 4 still running: no verdict yet    |
++-------------+---------+------------------------------------------------------------------------+
+| extra-4     | 6338fc1 | signoff run signoff/msr_eco120_extra.toml --only drc -j 4 on the       |
+|             |         | release 1.1 120 MHz GDS (make signoff-eco120-extra): as extra-3, tiles |
+|             |         | 0 and 4 still running at landing: no verdict yet                       |
++-------------+---------+------------------------------------------------------------------------+
+| release-3   | 6338fc1 | signoff run signoff/msr.toml --release -j 4 on the release 1.1 base:   |
+|             |         | SIGNOFF PASS, 30 checks (lock 2 of 2, record 17 of 17 within 2% of     |
+|             |         | runs/signoff.csv)                                                      |
++-------------+---------+------------------------------------------------------------------------+
+| release-4   | 6338fc1 | signoff run signoff/msr_eco120.toml --release -j 4 on the release 1.1  |
+|             |         | 120 MHz database: SIGNOFF PASS, 31 checks (lock, frozen, goals 3 of 3, |
+|             |         | record 17 of 17)                                                       |
++-------------+---------+------------------------------------------------------------------------+
+| picture-2   | 6338fc1 | make picture on the release 1.1 base: runs/final.png                   |
++-------------+---------+------------------------------------------------------------------------+
+| ci-4        | ccf08d5 | .ci/run in a clean clone with an empty HOME: exit 0, make test passes  |
++-------------+---------+------------------------------------------------------------------------+
+| eco-fault-3 | 6338fc1 | make eco120-check-fault on the release 1.1 base: all four items fail   |
+|             |         | as they must (2,932 instances or 5.00%, one register added, two clock  |
+|             |         | net differences, one clock cell of another function)                   |
++-------------+---------+------------------------------------------------------------------------+
+| trim-try-1  | 6338fc1 | trial in a scratch copy outside the repository, from clean-1's         |
+|             |         | 5_3_eco.odb: route-trim with a new SRAM chain placed at the clock pin  |
+|             |         | outside the halo rather than at the SRAM origin; on its database with  |
+|             |         | its sign-off parasitics bank 7 leads 0.149 ns (slow) and 0.057 ns      |
+|             |         | (fast) against 0.038 and 0.044, banks 0 and 2 unchanged (0.140,        |
+|             |         | 0.130), band +0.251 ns; a second trim session on that database stopped |
+|             |         | on a name clash of the trial script (trim round tags reused) after     |
+|             |         | listing 13 gates late again by 0.08 to 0.17 ns; not the release        |
++-------------+---------+------------------------------------------------------------------------+
 
 The records beside this table describe the runs: the section trial, the sizing from the first
 synthesis, the first placements, the clock tree with the first global route, the floorplan with the

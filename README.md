@@ -18,7 +18,7 @@ checks) and `signoff run signoff/msr_eco120.toml` gave SIGNOFF PASS on the 120 M
 eco120-so-2, 29 checks, its frozen keeps among them); both renewed `runs/signoff.csv`. The lock check
 is not applicable in a clone that has no specification lock folder beside it. The release runs in the
 project checkout, `signoff run --release` on each configuration at commit 6338fc1, gave SIGNOFF PASS
-with the lock and the record checks (runs release-3, 30 checks, and release-4).
+with the lock and the record checks (runs release-3, 30 checks, and release-4, 31 checks).
 
 Release 1.1 differs from release 1.0 (commit 7ea37ab) in the tree stage only: each SRAM clock is fed
 from a tree net near it, and the two north-east bank-port leaves, which a 780 um wire over the east
