@@ -26,7 +26,9 @@ bank column made the latest registers, are fed one buffer earlier (runs/clock_cl
 5). The clean run also found that the views' sign-off extraction, given its database as
 `build/msr/../../build/msr/6_final`, left a symlinked build folder and read another checkout's
 database; commit 6338fc1 fixed the path, and the views of both revisions were built and checked again
-in the same build (runs views-4 and views-5). `make finish` and `make eco120` rebuild both databases.
+in the same build (runs views-4 and views-5). The flow and the ECO that built both databases are
+unchanged since bc62035; later commits change the views' extraction path, the Makefile's sign-off
+target, the pending list and documents. `make finish` and `make eco120` rebuild both databases.
 
 Not in this release's verdict yet: the kit's extra DRC rules, which a release run leaves out above
 10,000 cells, on the release 1.1 GDS of both revisions (signoff/msr_extra.toml and
@@ -46,7 +48,9 @@ Still open, in `signoff/pending` with its figure:
   stage, traced in run clock-n2: a new chain cell for bank 7 was put at the SRAM's origin instead of
   its clock pin, and bank 4's gate was fed one level up after the SRAM pins had been measured, which
   delayed the source buffers of banks 0 and 2. The sign-off command's timing and clock checks pass
-  with them.
+  with them. A trial of the first fix outside the repository (run trim-try-1) raised bank 7's lead
+  from 0.038 to 0.149 ns, still 1 ps short, and left banks 0 and 2 as they were; the fixes need a
+  rebuild from route-trim, the ECO and the extra DRC rules again.
 - `make signoff` did not pass as one command: in clean-1 the views part failed on the extraction path
   above, and the own checks fail on the clock report. Its other parts passed.
 
