@@ -273,7 +273,15 @@ north-east leaves, the cause that attempts 1 to 4 had left, are gone. What remai
 leads, and both of their causes are in the routed trim (route-trim), not in the tree: a chain that is
 new for an SRAM pin must stand at that pin, just outside the halo, as the tree stage puts it, and a
 gate fed one level up changes the arrival of everything below the net that it joins, so the SRAM pins
-must be measured after such a move, in a session of their own. The register band's last picosecond
+must be measured after such a move, in a session of their own. A trial of the first rule outside the
+repository (run trim-try-1) raised bank 7's lead from 0.038 to 0.149 ns: the chain cell at the pin
+still took about 0.19 ns against the table's 0.105 ns, since the strong source buffer's long wire now
+ends at its input, so a chain for a pin far from its source buffer belongs in front of that buffer,
+where each cell drives a short net. The trial's second trim session, on the first one's database with
+its sign-off parasitics, found 13 gates late again by 0.08 to 0.17 ns, among them histogram bins
+that the first session had not touched but whose upper net it had loaded with lifted gates: a lift
+slows every branch below the net that it joins, so lifts need a buffer of their own at that net or a
+measurement after each. The register band's last picosecond
 sits on gated branches that the same stage trims. These are changes to route-trim and need a rebuild
 from that stage, the sign-off runs, the ECO and the extra DRC rules again. The register band and the
 SRAM offsets stay in signoff/pending with the figures of release 1.1 (run own-2). They are targets of
