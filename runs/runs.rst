@@ -430,12 +430,13 @@ Checks of the sign-off command on the sources:
 +-------------+---------+------------------------------------------------------------------------+
 | extra-3     | 6338fc1 | signoff run signoff/msr_extra.toml --only drc -j 4 on the release 1.1  |
 |             |         | base GDS (make signoff-extra): six tiles; at landing the front, back   |
-|             |         | and well decks and tiles 1, 2, 3 and 5 had ended with no marker in the |
-|             |         | command's tile reports, tiles 0 and 4 still running: no verdict yet    |
+|             |         | and well decks and tiles 0, 1, 2, 3 and 5 had ended with no marker in  |
+|             |         | the command's tile reports, tile 4 still running: no verdict yet       |
 +-------------+---------+------------------------------------------------------------------------+
 | extra-4     | 6338fc1 | signoff run signoff/msr_eco120_extra.toml --only drc -j 4 on the       |
-|             |         | release 1.1 120 MHz GDS (make signoff-eco120-extra): as extra-3, tiles |
-|             |         | 0 and 4 still running at landing: no verdict yet                       |
+|             |         | release 1.1 120 MHz GDS (make signoff-eco120-extra): as extra-3, five  |
+|             |         | tiles and the decks with no marker, tile 4 still running at landing:   |
+|             |         | no verdict yet                                                         |
 +-------------+---------+------------------------------------------------------------------------+
 | release-3   | 6338fc1 | signoff run signoff/msr.toml --release -j 4 on the release 1.1 base:   |
 |             |         | SIGNOFF PASS, 30 checks (lock 2 of 2, record 17 of 17 within 2% of     |

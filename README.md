@@ -33,7 +33,9 @@ target, the pending list and documents. `make finish` and `make eco120` rebuild 
 Not in this release's verdict yet: the kit's extra DRC rules, which a release run leaves out above
 10,000 cells, on the release 1.1 GDS of both revisions (signoff/msr_extra.toml and
 signoff/msr_eco120_extra.toml, runs extra-3 and extra-4). They run for over three hours and had not
-ended when this was written. Their first start in clean-1 ran the deck flat on one thread (at two
+ended when this was written: on both GDS the front, back and well decks and five of the six tiles had
+ended with no marker in the command's tile reports, and tile 4 (3 h 19 min on release 1.0) was still
+running, so there is no verdict. Their first start in clean-1 ran the deck flat on one thread (at two
 cores) and was stopped after 90 minutes; they were started again at four cores, where the command
 runs six tiles. On release 1.0's base GDS the same rules gave drc PASS with no marker (run extra-2).
 
