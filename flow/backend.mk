@@ -18,12 +18,14 @@ route-repair: route
 route-eco: route-repair
 	$(call stage,5_3_eco.odb,$(BUILD)/5_2_repair.odb $(BACKEND_COMMON) $(FLOW_LIB)/reroute.tcl $(FLOW_LIB)/clock_trim.tcl $(FLOW_LIB)/route_eco.tcl,$(OPENROAD) $(FLOW_LIB)/route_eco.tcl)
 
-# A second clock trim, a setup and hold round and a driver round on sign-off's
-# parasitics, each in a session of its own.
+# A second clock trim (gated branches, then SRAM pins measured again), a setup
+# and hold round and a driver round on sign-off's parasitics, each in a
+# session of its own.
 ROUTED_TIMING := $(FLOW_LIB)/reroute.tcl $(FLOW_LIB)/signoff_timing.tcl
 
 route-trim: route-eco
-	$(call stage,5_4_trim.odb,$(BUILD)/5_3_eco.odb $(BACKEND_COMMON) $(ROUTED_TIMING) $(FLOW_LIB)/clock_trim.tcl $(FLOW_LIB)/route_trim.tcl,$(OPENROAD) $(FLOW_LIB)/route_trim.tcl)
+	$(call stage,5_4_1_trim.odb,$(BUILD)/5_3_eco.odb $(BACKEND_COMMON) $(ROUTED_TIMING) $(FLOW_LIB)/clock_trim.tcl $(FLOW_LIB)/route_trim.tcl,$(OPENROAD) $(FLOW_LIB)/route_trim.tcl)
+	$(call stage,5_4_trim.odb,$(BUILD)/5_4_1_trim.odb $(BACKEND_COMMON) $(ROUTED_TIMING) $(FLOW_LIB)/clock_trim.tcl $(FLOW_LIB)/route_retrim.tcl,$(OPENROAD) $(FLOW_LIB)/route_retrim.tcl)
 
 route-hold: route-trim
 	$(call stage,5_5_hold.odb,$(BUILD)/5_4_trim.odb $(BACKEND_COMMON) $(ROUTED_TIMING) $(FLOW_LIB)/route_hold.tcl,$(OPENROAD) $(FLOW_LIB)/route_hold.tcl)

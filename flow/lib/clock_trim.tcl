@@ -164,8 +164,9 @@ proc has_gate_drive {gate} {
 }
 
 # One round: each gated branch is brought to the mean register arrival, then
-# each SRAM clock pin to its lead. Gives the number of changes.
-proc trim_clock {round} {
+# each SRAM clock pin to its lead; parts names which of the two the round
+# does. Gives the number of changes.
+proc trim_clock {round {parts {branches srams}}} {
   global branch_tolerance sram_lead sram_tolerance gate_drive_delay clock_gate_master
   set block [ord::get_db_block]
   sta::worst_slack -max
@@ -176,7 +177,7 @@ proc trim_clock {round} {
 
   # GATED BRANCHES
   set index 0
-  foreach gate [$block getInsts] {
+  foreach gate [expr {"branches" in $parts ? [$block getInsts] : {}}] {
     if {[[$gate getMaster] getName] ne $clock_gate_master} continue
     incr index
     set clock [$gate findITerm CLK]
@@ -203,8 +204,14 @@ proc trim_clock {round} {
   }
 
   # SRAM CLOCK PINS
+  # A pin's chain stands between its strong source buffer and the pin, where
+  # the tree stage put it. A pin that has none gets its chain in front of the
+  # source buffer, beside it on the tree net: a cell at the pin ends the
+  # source buffer's long wire at a small input and itself drives the pin's
+  # load, and took 0.19 ns for the table's 0.105 ns (run trim-try-1); one at
+  # the SRAM's origin, hundreds of um from the pin, took 0.3 ns (run clock-n2).
   set sram_index 0
-  foreach inst [$block getInsts] {
+  foreach inst [expr {"srams" in $parts ? [$block getInsts] : {}}] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getName] ne "A_CLK"} continue
@@ -212,12 +219,22 @@ proc trim_clock {round} {
       set error [expr {$lead - $sram_lead}]
       if {abs($error) <= $sram_tolerance} continue
       lassign [chain_of $iterm sram_clock] cells source
+      set target $iterm
+      set place "at the pin"
+      if {![llength $cells]} {
+        set driver [[$source getFirstOutput] getInst]
+        if {[string match "sram_clock_source_*" [$driver getName]]} {
+          set target [$driver findITerm A]
+          lassign [chain_of $target sram_clock] cells source
+          set place "in front of [$driver getName]"
+        }
+      }
       set masters {}
       foreach cell $cells { lappend masters [[$cell getMaster] getName] }
       set new [delay_masters [expr {[table_delay $masters] + $error}]]
       if {$new eq $masters} continue
-      rebuild_chain sram_clock m[incr sram_index] $iterm $new $round
-      puts [format "%s: %s/A_CLK lead %.3f ns, chain {%s} becomes {%s}" $::stage_tag [$inst getName] $lead $masters $new]
+      rebuild_chain sram_clock m[incr sram_index] $target $new $round
+      puts [format "%s: %s/A_CLK lead %.3f ns, chain {%s} becomes {%s} %s" $::stage_tag [$inst getName] $lead $masters $new $place]
       incr changes
     }
   }

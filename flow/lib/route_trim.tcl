@@ -6,7 +6,11 @@ source $::env(FLOW_LIB)/signoff_timing.tcl
 set stage_tag route_trim
 
 # A second clock trim in a session of its own, on the database that the ECO
-# stage wrote, because a second trim in that session crashed the router.
+# stage wrote, because a second trim in that session crashed the router. It
+# trims the gated branches only: a gate fed one level up loads the net that it
+# joins and makes everything below that net later (the SRAM source buffers of
+# banks 0 and 2 by 0.126 ns, run clock-n2), so the SRAM clock pins are
+# trimmed after it, measured again in a session of their own (route_retrim.tcl).
 open_stage $out/5_3_eco.odb 1
 set block [ord::get_db_block]
 read_signoff_parasitics $out/5_3_eco.odb $out/trim_parasitics
@@ -51,7 +55,7 @@ foreach gate [$block getInsts] {
 open_routing
 set before [signatures]
 set cells [masters]
-set changes [trim_clock 2]
+set changes [trim_clock 2 {branches}]
 set lifted 0
 dict for {gate lift} $lifts {
   lassign $lift index driver delay
@@ -80,4 +84,4 @@ lassign [route_changed_nets 5] markers antennas antenna_rounds
 if {$antennas} { puts "$stage_tag: $antennas nets still break the antenna rules after $antenna_rounds rounds" }
 global_connect
 check_supplies placed
-write_stage 5_4_trim
+write_stage 5_4_1_trim
