@@ -426,7 +426,18 @@ command's own parasitics at the slow corner, in two rounds each in a session of 
 (route-eco) resizes the chains in front of the gates and the SRAM clock pins from the measured error
 and repairs design rules. The second (route-trim) measures again, feeds a gate whose branch is still
 late with an empty chain from the input of the buffer that drives it, one level up the tree, and
-resizes the remaining chains. A round (route-hold) then repairs setup, by sizing only, hold and design
+resizes the chains of the other gates. Such a lift loads the net that the gate joins and delays
+everything below it (two SRAM source buffers by 0.126 ns in release 1.1, run clock-n2), so the SRAM
+pins are trimmed only after it, in a third session (route-retrim) that measures every arrival again
+on that database's sign-off parasitics. There each SRAM pin is judged against the window that this
+specification derives (0.15 to 0.35 ns ahead at the slow corner, below): a pin 0.02 ns or more
+inside it stays, and any other takes the chain whose expected lead lies nearest the window's centre.
+A chain at the pin takes the table's delays; a pin with no chain there gets one in front of its strong
+source buffer, where a sg13g2_buf_2 is counted at the 0.17 ns that it took when routed, not at the
+table's 0.105 ns. Gated branches are trimmed once more there by chains alone, with no lift. A register
+leaf whose register comes more than 0.20 ns after the mean loses the tree builder's dummy loads on its
+own net and on the net that feeds it, and takes the buffer size among sg13g2_buf_16, 8, 4 and 2 that
+times its latest register earliest on the same parasitics. A round (route-hold) then repairs setup, by sizing only, hold and design
 rules on the trimmed clock. The last round (route-drv) reads slew, capacitance and fanout on the
 sign-off command's parasitics of that database and mends each miss at its driver: the driver takes
 the next size of its own function while the wires stay, and a driver with more loads than Liberty

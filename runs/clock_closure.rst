@@ -265,25 +265,96 @@ moves were measured. Fixing them needs a rerun from route-trim, then the sign-of
 the extra DRC rules again (over three hours for the last), which did not fit beside the release
 1.1 runs.
 
+Attempt 6: the SRAM pins measured again after the lifts, in the release flow
+----------------------------------------------------------------------------
+
+Commit 5283861 splits the routed trim in two sessions. route-trim (flow/lib/route_trim.tcl) trims the
+gated branches and feeds the late gates one level up, as before, and writes 5_4_1_trim.odb. A new
+stage, route-retrim (flow/lib/route_retrim.tcl), opens that database, reads its own sign-off
+parasitics and measures every arrival again, so the lifts' load on the nets that they joined is seen
+before any SRAM chain is sized. There:
+
+- each SRAM pin is judged against the specification's slow window, 0.15 to 0.35 ns ahead of the
+  mean; a pin 0.02 ns or more inside it stays, any other takes the chain whose expected lead lies
+  nearest the window's centre, 0.25 ns;
+- a pin with no chain at it gets its chain in front of its strong source buffer, beside the tree
+  net, not at the SRAM's origin; there a sg13g2_buf_2 is counted at 0.17 ns, the delay that such a
+  cell took when routed (0.155 ns for the cell and 0.016 ns more in the source buffer behind it, banks
+  5 and the column sum on 5_4_1_trim.odb), not at the table's 0.105 ns, which holds for a cell that
+  drives the SRAM pin itself (0.114 ns measured);
+- gated branches are trimmed once more by chains alone, with no lift;
+- a register leaf whose register comes more than 0.20 ns after the mean loses the tree builder's
+  dummy loads on its own net and on the net that feeds it, and takes the size among sg13g2_buf_16, 8,
+  4 and 2 that times its latest register earliest on the same parasitics.
+
+route-eco (round 1) uses the same placement in front of the source buffer for a new SRAM chain, since
+it shares flow/lib/clock_trim.tcl; its table delays are unchanged, and route-retrim corrects what
+they miss.
+
+Two earlier versions of route-retrim ran first on the same 5_4_1_trim.odb and were stopped at the
+hold stage. The first (run retrim-try-1) aimed every SRAM pin at 0.275 ns with 0.02 ns of
+tolerance and the table's delays: it took the front chains of bank 5 and the column sum out again
+(measured leads 0.171 and 0.160 ns), which would have left both about 0.36 ns ahead, outside the
+window. The second (retrim-try-2) had the window rule and removed the dummy load on the late leaf's
+own net only; on its database with the hold stage's sign-off parasitics every SRAM lead passed and
+the register band still read +0.251 ns, since the dummy load had given the leaf's two registers 3
+ps. The dummy load on the net above (7 ps) and the smaller leaf buffer (6 to 8 ps), both timed in a
+session on that database, went into the third version (retrim-1), whose log reads::
+
+    route_retrim: u_bank_ports.bank_address[17]_reg/CLK 0.255 ns after the mean, dummy load clkload138 (sg13g2_buf_16) on clknet_leaf_147_clock_trunk_net_3_regs goes
+    route_retrim: u_bank_ports.bank_address[17]_reg/CLK 0.255 ns after the mean, dummy load clkload23 (sg13g2_buf_16) on clknet_7_95__leaf_clock_trunk_net_3_regs goes
+    route_retrim: g_bank\[0\].u_bank.u_sram.u_macro/A_CLK lead 0.138 ns, chain {sg13g2_dlygate4sd1_1 sg13g2_buf_2} at the pin becomes {sg13g2_dlygate4sd1_1}, expected lead 0.243 ns
+    route_retrim: g_bank\[2\].u_bank.u_sram.u_macro/A_CLK lead 0.128 ns, chain {sg13g2_dlygate4sd1_1 sg13g2_buf_2} at the pin becomes {sg13g2_dlygate4sd1_1}, expected lead 0.233 ns
+    route_retrim: g_bank\[7\].u_bank.u_sram.u_macro/A_CLK lead 0.348 ns, chain {} in front of sram_clock_source_1 becomes {sg13g2_buf_2}, expected lead 0.178 ns
+    route_retrim: u_colsum.u_macro/A_CLK lead 0.160 ns, chain {sg13g2_buf_2} in front of sram_clock_source_0 becomes {}, expected lead 0.330 ns
+    route_retrim: clkbuf_leaf_147_clock_trunk_net_3_regs latest register at {sg13g2_buf_16 2.725, sg13g2_buf_8 2.719, sg13g2_buf_4 2.752, sg13g2_buf_2 2.728} ns, takes sg13g2_buf_8
+    route_retrim: 8 chain changes, 3 dummy loads removed, 3 late leaves resized
+
+The flow then ran on through route-hold, route-drv and finish, and the sign-off run and the own
+checks followed in ``make -j 3 signoff`` (run release12-1). On the final database with the sign-off
+command's parasitics (run own-3)::
+
+    PASS  clk insertion      2.484 ns from the clk pin to the mean register arrival (at most 2.7)
+    PASS  clk register band  registers from -0.208 to +0.248 ns of the mean (within 0.25)
+    PASS  clk skew           register arrivals spread over 0.456 ns, 2.276 to 2.732 (at most 0.6)
+    PASS  SRAM offset        g_bank[0].u_bank.u_sram.u_macro/A_CLK at 2.236 ns, 0.248 ns ahead of the mean (0.15 to 0.35)
+    PASS  SRAM offset        g_bank[2].u_bank.u_sram.u_macro/A_CLK at 2.239 ns, 0.245 ns ahead of the mean (0.15 to 0.35)
+    PASS  SRAM offset        g_bank[5].u_bank.u_sram.u_macro/A_CLK at 2.315 ns, 0.169 ns ahead of the mean (0.15 to 0.35)
+    PASS  SRAM offset        g_bank[7].u_bank.u_sram.u_macro/A_CLK at 2.299 ns, 0.186 ns ahead of the mean (0.15 to 0.35)
+    PASS  SRAM offset        u_colsum.u_macro/A_CLK at 2.161 ns, 0.323 ns ahead of the mean (0.15 to 0.35)
+    PASS  clk spread         SRAM pins and registers spread over 0.572 ns (at most 0.6)
+    clock report: every check passed
+
+and at the fast corner every check passes too (band -0.103 to +0.174 ns, SRAM leads 0.076 to 0.155
+ns, spread 0.329 ns).
+
++---------------------------------+---------------------+---------------------+
+| Figure                          | Release 1.1 (own-2) | Release 1.2 (own-3) |
++=================================+=====================+=====================+
+| Insertion, slow / fast          | 2.487 / 1.145 ns    | 2.484 / 1.144 ns    |
++---------------------------------+---------------------+---------------------+
+| Registers around the mean, slow | -0.211 to +0.251 ns | -0.208 to +0.248 ns |
++---------------------------------+---------------------+---------------------+
+| Registers around the mean, fast | -0.103 to +0.165 ns | -0.103 to +0.174 ns |
++---------------------------------+---------------------+---------------------+
+| Register skew, slow             | 0.461 ns            | 0.456 ns            |
++---------------------------------+---------------------+---------------------+
+| All clk sinks, slow / fast      | 0.576 / 0.321 ns    | 0.572 / 0.329 ns    |
++---------------------------------+---------------------+---------------------+
+| SRAM leads inside the window,   | 6 / 8 of 9          | 9 / 9 of 9          |
+| slow / fast                     |                     |                     |
++---------------------------------+---------------------+---------------------+
+| SRAM leads, slow                | 0.038 to 0.325 ns   | 0.169 to 0.323 ns   |
++---------------------------------+---------------------+---------------------+
+
 What is left
 ------------
 
-Attempt 5 closed the spread of all clk sinks and brought the register band to 1 ps of its limit; the
-north-east leaves, the cause that attempts 1 to 4 had left, are gone. What remains are three SRAM
-leads, and both of their causes are in the routed trim (route-trim), not in the tree: a chain that is
-new for an SRAM pin must stand at that pin, just outside the halo, as the tree stage puts it, and a
-gate fed one level up changes the arrival of everything below the net that it joins, so the SRAM pins
-must be measured after such a move, in a session of their own. A trial of the first rule outside the
-repository (run trim-try-1) raised bank 7's lead from 0.038 to 0.149 ns: the chain cell at the pin
-still took about 0.19 ns against the table's 0.105 ns, since the strong source buffer's long wire now
-ends at its input, so a chain for a pin far from its source buffer belongs in front of that buffer,
-where each cell drives a short net. The trial's second trim session, on the first one's database with
-its sign-off parasitics, found 13 gates late again by 0.08 to 0.17 ns, among them histogram bins
-that the first session had not touched but whose upper net it had loaded with lifted gates: a lift
-slows every branch below the net that it joins, so lifts need a buffer of their own at that net or a
-measurement after each. The register band's last picosecond
-sits on gated branches that the same stage trims. These are changes to route-trim and need a rebuild
-from that stage, the sign-off runs, the ECO and the extra DRC rules again. The register band and the
-SRAM offsets stay in signoff/pending with the figures of release 1.1 (run own-2). They are targets of
-the specification's clock plan; the sign-off command's timing, clock and electrical checks pass with
-them (signoff-5).
+Every target of the project's clock report passes at both corners on release 1.2 (run own-3, and
+own-eco-3 on the 120 MHz database). The margins are thin in two places, and they are written here so
+that the next change to the tree or the trims reads them first: the register band at the slow corner
+is 2 ps inside its 0.25 ns (the bank-port leaf clkbuf_leaf_147 north of the east column, fed over
+307 um, is still the latest), and bank 5's lead is 19 ps above the window's 0.15 ns. The
+route-retrim stage judges the SRAM pins on the database before route-hold and route-drv; those
+stages do not touch clock nets, and the leads moved by at most 3 ps between the two (run clock-r1
+against own-3).

@@ -1,19 +1,19 @@
 name,figure,value
 msr,bench_cycles,139949
 msr,bench_pixels_per_clock,1
-msr,cell_area_um2,940634
+msr,cell_area_um2,939747
 msr,core_area_um2,4.08305e+06
 msr,die_area_um2,4.26409e+06
 msr,excepted_endpoints,5590
 msr,exceptions,10
-msr,hold_slack_ns,0.083981
+msr,hold_slack_ns,0.075683
 msr,max_delays_ns,13
 msr,period_ns,8.68
-msr,power_mw,47.1666
-msr,setup_slack_ns,0.694101
+msr,power_mw,47.0571
+msr,setup_slack_ns,0.735358
 msr,synth_cells,44758
 msr,timed_endpoints,33588
-msr,wire_length_um,3.29574e+06
+msr,wire_length_um,3.2933e+06
 msr_eco120,bench_cycles,139949
 msr_eco120,bench_pixels_per_clock,1
 msr_eco120,cell_area_um2,941559

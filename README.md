@@ -113,7 +113,7 @@ specification's sizing section explains; the specification's limits set a ceilin
 both revisions meet.
 
 The flow's stages on the routed database each open their own session: route-repair, route-eco (clock
-trim and repair on the sign-off command's parasitics), route-trim (a second clock trim), route-hold
+trim and repair on the sign-off command's parasitics), route-trim (a second clock trim of the gated branches), route-retrim (the SRAM clock pins and late leaves, measured again after that trim), route-hold
 (setup by sizing, hold and design rules) and route-drv (each slew, capacitance or fanout miss mended
 at its driver on the sign-off command's parasitics), then finish. Each stage's database is kept under
 `build/msr/`, and a stage reruns only when the content of its inputs changes.
