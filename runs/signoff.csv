@@ -16,16 +16,16 @@ msr,timed_endpoints,33588
 msr,wire_length_um,3.2933e+06
 msr_eco120,bench_cycles,139949
 msr_eco120,bench_pixels_per_clock,1
-msr_eco120,cell_area_um2,941559
+msr_eco120,cell_area_um2,940474
 msr_eco120,core_area_um2,4.08305e+06
 msr_eco120,die_area_um2,4.26409e+06
 msr_eco120,excepted_endpoints,5590
 msr_eco120,exceptions,10
-msr_eco120,hold_slack_ns,0.086558
+msr_eco120,hold_slack_ns,0.07569
 msr_eco120,max_delays_ns,13
 msr_eco120,period_ns,8.333
-msr_eco120,power_mw,49.0642
-msr_eco120,setup_slack_ns,0.404998
+msr_eco120,power_mw,48.9473
+msr_eco120,setup_slack_ns,0.451768
 msr_eco120,synth_cells,44758
 msr_eco120,timed_endpoints,33588
-msr_eco120,wire_length_um,3.29652e+06
+msr_eco120,wire_length_um,3.29468e+06
