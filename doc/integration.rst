@@ -4,9 +4,9 @@ Integration notes
 ``msr`` is placed in the pixel path between the demosaic and the scaler as one hard block of
 2,612.0 by 1,632.5 um. It takes the video stream on its west edge and sends it on from its east edge,
 with APB, clocks, resets and test pins on the south edge. These notes give what the SoC has to provide
-and what it gets. Figures come from run views-4 (``make handoff`` and ``make check-views`` on the
-routed 115.2 MHz database of release 1.1, output in ``build/msr/views``) unless another run is named.
-Run signoff-5 is the whole sign-off run of the same database, with the verdict SIGNOFF PASS. The open
+and what it gets. Figures come from run views-6 (``make handoff`` and ``make check-views`` on the
+routed 115.2 MHz database of release 1.2, output in ``build/msr/views``) unless another run is named.
+Run signoff-6 is the whole sign-off run of the same database, with the verdict SIGNOFF PASS. The open
 items are listed at the end.
 
 Views
@@ -51,8 +51,8 @@ and ``ihp-sg13g2.min.magic.rules``). Sign-off does not use them, so the views do
 
 The timing views are written with the same cell Liberty as sign-off, which is the flow platform's
 revision 0.1.3 of the kit's library. The SRAM views are the kit's. Timed this way, the view sessions
-give exactly the slacks of run signoff-5 (setup +0.694, +2.971 and +3.497 ns, hold +0.211, +0.143
-and +0.084 ns at the slow, typical and fast corners).
+give exactly the slacks of run signoff-6 (setup +0.735, +3.025 and +3.534 ns, hold +0.176, +0.130
+and +0.076 ns at the slow, typical and fast corners).
 
 The SDC files are written from the session, so the mean-arrival reference of every port budget is
 resolved to a register clock pin (``-reference_pin``), and they need nothing but an SDC reader.
@@ -130,21 +130,21 @@ the demosaic and the scaler against these figures.
 
 +---------+-------------------+----------------------+----------------------+-------------------+
 | Corner  | clk insertion     | clk insertion,       | Earliest and latest  | pclk insertion    |
-|         | (mean)            | signoff-5            | clock pin in the     | (mean)            |
+|         | (mean)            | signoff-6            | clock pin in the     | (mean)            |
 |         |                   |                      | view                 |                   |
 +=========+===================+======================+======================+===================+
-| slow    | 2.343 ns          | 2.343 ns             | 1.985 to 2.527 ns    | 0.642 ns          |
+| slow    | 2.340 ns          | 2.340 ns             | 1.983 to 2.523 ns    | 0.642 ns          |
 +---------+-------------------+----------------------+----------------------+-------------------+
-| typical | 1.524 ns          | 1.524 ns             | 1.285 to 1.671 ns    | 0.409 ns          |
+| typical | 1.522 ns          | 1.522 ns             | 1.284 to 1.667 ns    | 0.409 ns          |
 +---------+-------------------+----------------------+----------------------+-------------------+
-| fast    | 1.072 ns          | 1.072 ns             | 0.909 to 1.208 ns    | 0.275 ns          |
+| fast    | 1.071 ns          | 1.071 ns             | 0.908 to 1.216 ns    | 0.275 ns          |
 +---------+-------------------+----------------------+----------------------+-------------------+
 
 The earliest and latest clock pins are the view's ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs for a rising clk, without derates or driver (scalar values in the views). They span
 the SRAM clock pins, which are placed ahead of the registers, as well as the registers. The
-specification's cap of 2.7 ns holds: the project's clock report gives 2.487 ns with the late derate at
-the slow corner, and the register skew is 0.461 ns (run own-2).
+specification's cap of 2.7 ns holds: the project's clock report gives 2.484 ns with the late derate at
+the slow corner, and the register skew is 0.456 ns (run own-3).
 
 pclk is asynchronous to clk. Every path between them is bounded by an 8.0 ns maximum delay and passes
 through a two-flop synchronizer or is held stable by a handshake. The pixel latency is exactly 24
@@ -158,8 +158,9 @@ Every data port is registered at the pins. Delays count from the mean clock arri
 registers, so the reference moves with the insertion above at each corner. An input delay of 3.3 ns
 means that the data reaches the pin at most 3.3 ns after the clock edge reaches that mean arrival.
 The written SDC names the register whose arrival is nearest the mean at the typical corner as the
-reference pin (``u_engine.write_address_delay[32]_reg/CLK`` for clk and
-``u_status_cdc.snapshot[43]_reg/CLK`` for pclk in views-4).
+reference pin (``u_upsampler.ahead[45]_reg/CLK`` for clk and
+``u_status_cdc.snapshot[43]_reg/CLK`` for pclk in views-6; the 120 MHz views name
+``u_histogram.g_bin[19].count[11]_reg/CLK`` for clk, run views-7).
 
 +-----------------------------------------+-------+-------------------+-------------------+
 | Ports                                   | Clock | Input delay,      | Output delay,     |
@@ -201,8 +202,8 @@ TopMetal2 straps at that pitch or closer and connect at every crossing, or the b
 holds.
 
 The specification's limit of 3% per rail covers the whole chip, and the drops of the levels add. The
-block takes 0.12% (1.33 mV of 1.20 V on VDD and 1.45 mV on VSS, at the typical corner and 47.2 mW,
-run signoff-5) from the crossings to its cells. The SoC's drop from the pads to the crossings must
+block takes 0.12% (1.33 mV of 1.20 V on VDD and 1.44 mV on VSS, at the typical corner and 47.1 mW,
+run signoff-6) from the crossings to its cells. The SoC's drop from the pads to the crossings must
 therefore stay within the remaining 2.88% (34.5 mV).
 
 Resets
@@ -257,37 +258,34 @@ parasitics (``make eco120-views`` runs both)::
       VIEW_SIGNOFF=signoff/msr_eco120.toml VIEW_SIGNOFF_ARGS="-D database=build/msr_eco120/6_final"
 
 Its pins, supply straps, scan chains, resets and port budgets are those above: the ECO keeps the
-ports, pins, outline, logic and clock topology (sign-off's frozen check, run eco120-so-2); 60 of the
-base's 58,591 instances are added, resized or moved (run eco-check-3). Its clock figures and slacks
-differ a little (run views-5, on the signoff configuration of the ECO):
+ports, pins, outline, logic and clock topology (sign-off's frozen check, run eco120-so-3); 87 of the
+base's 58,533 instances are added, resized or moved (run eco-check-4). Its clock figures and slacks
+differ a little (run views-7, on the signoff configuration of the ECO):
 
 +---------+-------------------+------------------+------------------+-------------------+
 | Corner  | clk insertion     | Setup at         | Hold             | pclk insertion    |
 |         | (mean)            | 8.333 ns         |                  | (mean)            |
 +=========+===================+==================+==================+===================+
-| slow    | 2.343 ns          | +0.405 ns        | +0.211 ns        | 0.642 ns          |
+| slow    | 2.340 ns          | +0.452 ns        | +0.182 ns        | 0.642 ns          |
 +---------+-------------------+------------------+------------------+-------------------+
-| typical | 1.524 ns          | +2.624 ns        | +0.149 ns        | 0.409 ns          |
+| typical | 1.522 ns          | +2.677 ns        | +0.134 ns        | 0.409 ns          |
 +---------+-------------------+------------------+------------------+-------------------+
-| fast    | 1.072 ns          | +3.150 ns        | +0.087 ns        | 0.275 ns          |
+| fast    | 1.071 ns          | +3.187 ns        | +0.076 ns        | 0.275 ns          |
 +---------+-------------------+------------------+------------------+-------------------+
 
 Each Liberty view of the ECO matches flat timing within the 20 ps tolerance (``make eco120-views``,
-run views-5): worst -18.9 ps input setup and +19.9 ps input hold at the slow corner, and under 11 ps
-at the typical and fast corners. Static drop is 0.13% (1.39 mV on VDD, 1.51 mV on VSS) and power
-49.1 mW on the workload at 8.333 ns (run eco120-so-2).
+run views-7): worst -18.8 ps input setup and +19.9 ps input hold at the slow corner, and under 11 ps
+at the typical and fast corners. Static drop is 0.13% (1.39 mV on VDD, 1.50 mV on VSS) and power
+48.9 mW on the workload at 8.333 ns (run eco120-so-3).
 
 Open items
 ----------
 
-- The project's clock report misses two of its targets on the routed database (run own-2): at the
-  slow corner the registers lie -0.211 to +0.251 ns around the mean clock arrival against 0.25 ns,
-  and three SRAM clock pins (banks 0, 2 and 7) lie outside the slow window of 0.15 to 0.35 ns ahead of
-  the mean, bank 7 outside the fast window too. Register skew and the spread of all clk sinks pass.
-  Sign-off's timing and clock checks pass with them. The SoC balances against the mean insertion above.
-- The kit's extra DRC rules passed on release 1.0's base GDS (run extra-2). On the release 1.1 GDS of
-  both revisions they were still running when these notes were written (runs extra-3 and extra-4);
-  the README gives their verdict once they end.
+- The kit's extra DRC rules passed on the release 1.1 GDS of both revisions (runs extra-5 and
+  extra-6, no marker). On the release 1.2 GDS of both revisions they were still running when these
+  notes were written (runs extra-7 and extra-8); the README gives their verdict once they end.
+- The project's clock report passes every target on both revisions (runs own-3 and own-eco-3), with
+  2 ps of margin on the slow corner's register band and 19 ps on bank 5's SRAM lead.
 - The Liberty views hold no shift-mode arcs.
 - The input arcs ignore the driver's slew, and at the slow corner their hold figure is 0.1 ps inside
   the 20 ps tolerance.

@@ -501,7 +501,8 @@ Timing plan
   Liberty (revision 0.1.4), which reads fast-corner hold a few ps better than the copy that sign-off
   times with (revision 0.1.3), and a 50 ps repair left one endpoint at +0.046 ns in sign-off on an
   earlier base (run eco120-r1). The 120 MHz database of release 1.0 kept +0.094 ns (run eco120-so-1),
-  and that of release 1.1 keeps +0.087 ns (run eco120-so-2).
+  that of release 1.1 +0.087 ns (run eco120-so-2), and that of release 1.2 keeps +0.076 ns (run
+  eco120-so-3).
 - Hold buffers may take setup slack only down to 0.40 ns at 8.680 ns, which is 0.347 ns for the
   shorter period and 50 ps to spare, so the closing database keeps positive setup at 8.333 ns.
 - Every port is registered at the pin. APB reads return data from a register one cycle after the

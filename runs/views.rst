@@ -139,3 +139,25 @@ The first block is the base (views-4), the second the 120 MHz revision (views-5)
 stay under 1 ps at every corner in both. Each view session repeats its sign-off run's slacks (setup
 +0.694 and +0.405 ns at the slow corner, hold +0.084 and +0.087 ns at the fast one, signoff-5 and
 eco120-so-2).
+
+Release 1.2 (views-6, views-7)
+------------------------------
+
+``make signoff-views`` inside run release12-1, on the databases of commit 5283861; 24 of 24 items
+pass::
+
+    PASS  views slow: input setup worst difference -0.0189 ns at pwdata[5] (flat 1.7012 ns), tolerance 0.020 ns
+    PASS  views slow: input hold worst difference +0.0199 ns at s_axis_tdata[4] (flat 1.2352 ns), tolerance 0.020 ns
+    PASS  views typ: input hold worst difference +0.0108 ns at s_axis_tdata[4] (flat 0.8425 ns), tolerance 0.020 ns
+    PASS  views fast: input hold worst difference +0.0056 ns at s_axis_tdata[4] (flat 0.6293 ns), tolerance 0.020 ns
+
+    PASS  views slow: input setup worst difference -0.0188 ns at pwdata[5] (flat 1.7012 ns), tolerance 0.020 ns
+    PASS  views slow: input hold worst difference +0.0199 ns at s_axis_tdata[4] (flat 1.2352 ns), tolerance 0.020 ns
+    PASS  views typ: input hold worst difference +0.0108 ns at s_axis_tdata[4] (flat 0.8425 ns), tolerance 0.020 ns
+    PASS  views fast: input hold worst difference +0.0056 ns at s_axis_tdata[4] (flat 0.6293 ns), tolerance 0.020 ns
+
+The first block is the base (views-6), the second the 120 MHz revision (views-7). Output differences
+stay under 1 ps at every corner in both. Each view session repeats its sign-off run's slacks (setup
++0.735 and +0.452 ns at the slow corner, hold +0.076 ns at the fast one in both, signoff-6 and
+eco120-so-3), and gives a mean clk register arrival of 2.340, 1.522 and 1.071 ns at the slow, typical
+and fast corners in both revisions.

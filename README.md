@@ -8,57 +8,52 @@ block `msr` is one flat level in IHP SG13G2 with nine SRAMs, in two revisions: t
 115.2 MHz pixel clock (8.680 ns) and a 120.0 MHz revision (8.333 ns) made by timing ECO on the base's
 routed database.
 
-## Release 1.1
+## Release 1.2
 
-**Both revisions are signed off.** Release 1.1 rebuilt both databases in a clean clone from an empty
-build with one command, `make -j 3 signoff SIGNOFF_CORES=5 SIGNOFF_ARGS=--record`, at commit
-bc62035 (run clean-1, about 3 hours for the flow, the ECO, both sign-off runs, the own scripts and
-the tests). In it `signoff run signoff/msr.toml` gave SIGNOFF PASS on the base (run signoff-5, 28
-checks) and `signoff run signoff/msr_eco120.toml` gave SIGNOFF PASS on the 120 MHz database (run
-eco120-so-2, 29 checks, its frozen keeps among them); both renewed `runs/signoff.csv`. The lock check
-is not applicable in a clone that has no specification lock folder beside it. The release runs in the
-project checkout, `signoff run --release` on each configuration at commit 6338fc1, gave SIGNOFF PASS
-with the lock and the record checks (runs release-3, 30 checks, and release-4, 31 checks).
+**Both revisions are signed off, and the project's own clock report now passes every target.**
+Release 1.2 rebuilt both databases from the route-eco stage on with one command,
+`make -j 3 signoff SIGNOFF_CORES=4 SIGNOFF_ARGS=--record`, in a clone at commit 5283861 (run
+release12-1). Its build began with the stages up to route-repair of release 1.1's clean run (clean-1),
+whose inputs are unchanged, so `make` found them current by their content and ran route-eco,
+route-trim, route-retrim, route-hold, route-drv, finish, the ECO, both sign-off runs with their own
+checks, the tests and the views, and started the extra DRC rules. In it `signoff run signoff/msr.toml` gave SIGNOFF
+PASS on the base (run signoff-6, 28 checks) and `signoff run signoff/msr_eco120.toml` gave SIGNOFF PASS
+on the 120 MHz database (run eco120-so-3, 29 checks, its frozen keeps among them); both renewed
+`runs/signoff.csv`. The lock check is not applicable in a clone that has no specification lock folder
+beside it. The release runs in the project checkout, `signoff run --release` on each configuration,
+gave SIGNOFF PASS with the lock and the record checks (run release-5 at commit 56f4111, 30 checks,
+record 17 of 17; run release-6 at commit 90e67bd, 31 checks, record 17 of 17).
 
-Release 1.1 differs from release 1.0 (commit 7ea37ab) in the tree stage only: each SRAM clock is fed
-from a tree net near it, and the two north-east bank-port leaves, which a 780 um wire over the east
-bank column made the latest registers, are fed one buffer earlier (runs/clock_closure.rst, attempt
-5). The clean run also found that the views' sign-off extraction, given its database as
-`build/msr/../../build/msr/6_final`, left a symlinked build folder and read another checkout's
-database; commit 6338fc1 fixed the path, and the views of both revisions were built and checked again
-in the same build (runs views-4 and views-5). The flow and the ECO that built both databases are
-unchanged since bc62035; later commits change the views' extraction path, the Makefile's sign-off
-target, the pending list and documents. `make finish` and `make eco120` rebuild both databases.
+Release 1.1 (databases from commit bc62035, release runs at 6338fc1, runs clean-1 to ci-4) and
+release 1.0 (commit 7ea37ab) are recorded in runs/runs.rst.
 
-Not in this release's verdict yet: the kit's extra DRC rules, which a release run leaves out above
-10,000 cells, on the release 1.1 GDS of both revisions (signoff/msr_extra.toml and
-signoff/msr_eco120_extra.toml, runs extra-3 and extra-4). They run for over three hours and had not
-ended when this was written: on both GDS the front, back and well decks and five of the six tiles had
-ended with no marker in the command's tile reports, and tile 4 (3 h 19 min on release 1.0) was still
-running, so there is no verdict. Their first start in clean-1 ran the deck flat on one thread (at two
-cores) and was stopped after 90 minutes; they were started again at four cores, where the command
-runs six tiles. On release 1.0's base GDS the same rules gave drc PASS with no marker (run extra-2).
+Release 1.2 differs from release 1.1 in the routed clock trim only: route-eco's placement of a new
+SRAM chain, route-trim and the new route-retrim (commit 5283861, runs/clock_closure.rst, attempt 6). The trim that feeds late gates one level up no longer sizes the
+SRAM clock chains in the same session: a new stage, route-retrim, measures the database again on its
+own sign-off parasitics and then judges each SRAM clock pin against the specification's window. A new
+SRAM chain stands in front of the pin's strong source buffer instead of at the SRAM's origin, and a
+late register leaf loses the tree builder's dummy loads and takes its best buffer size. On the final
+database the project's clock report passes at both corners (run own-3; own-eco-3 on the 120 MHz
+database): registers -0.208 to +0.248 ns around the mean at the slow corner, the nine SRAM clock pins
+0.169 to 0.323 ns ahead (slow) and 0.076 to 0.155 ns (fast), all clk sinks within 0.572 ns.
 
-Still open, in `signoff/pending` with its figure:
+The kit's extra DRC rules, which a release run leaves out above 10,000 cells, passed on the release
+1.1 GDS of both revisions: 862 rules, no marker (runs extra-5 and extra-6, 12,849 s and 12,695 s). On
+the release 1.2 GDS they were started inside release12-1 (runs extra-7 and extra-8) and were still
+running when this was written, so release 1.2 has no extra-rules verdict yet; it stays in
+`signoff/pending`. Release 1.2 reran the flow from route-eco on, so its GDS is not the one that
+extra-5 judged.
 
-- two targets of the project's own clock report (run own-2 on the base, own-eco-2 on the 120 MHz
-  database, which has the same clock): at the slow corner the registers lie -0.211 to +0.251 ns around
-  the mean clock arrival against 0.25 ns (1 ps over), and three SRAM clock pins (banks 0, 2 and 7) lie
-  outside the slow window of 0.15 to 0.35 ns ahead of the mean, bank 7 outside the fast window too.
-  Register skew (0.461 ns), insertion (2.487 ns) and the spread of all clk sinks (0.576 ns against
-  0.6 ns) pass, and the fast corner's band and spread pass. Both misses come from the routed trim
-  stage, traced in run clock-n2: a new chain cell for bank 7 was put at the SRAM's origin instead of
-  its clock pin, and bank 4's gate was fed one level up after the SRAM pins had been measured, which
-  delayed the source buffers of banks 0 and 2. The sign-off command's timing and clock checks pass
-  with them. A trial of the first fix outside the repository (run trim-try-1) raised bank 7's lead
-  from 0.038 to 0.149 ns, still 1 ps short, and left banks 0 and 2 as they were; the fixes need a
-  rebuild from route-trim, the ECO and the extra DRC rules again.
-- `make signoff` did not pass as one command: in clean-1 the views part failed on the extraction path
-  above, and the own checks fail on the clock report. Its other parts passed.
+Still open:
 
-![Routed msr, run signoff-5](runs/final.png)
+- the extra DRC rules' verdict on the release 1.2 GDS of both revisions (extra-7, extra-8), above;
+  it is the one row of `signoff/pending`.
+- `make signoff` as one command has passed every part but the extra DRC rules, which had not ended;
+  and it ran in a build that began with release 1.1's stages up to route-repair, not an empty one.
 
-The picture shows the routed base database of release 1.1 (run picture-2) over a dimmed supply grid:
+![Routed msr, run signoff-6](runs/final.png)
+
+The picture shows the routed base database of release 1.2 (run picture-3) over a dimmed supply grid:
 the eight 512x64 node banks (grey) in two columns of four at the core's west and east edges, each pair
 of bank rows facing a channel with the bank ports' registers and hold buffers (olive and orange), and
 the column-sum SRAM below the west column. The spine between the columns holds the surround engine
@@ -68,34 +63,35 @@ decimator (cyan), restore (brown) and statistics (navy). Clock tree cells are bl
 
 ## Targets and results
 
-Figures of the base come from run signoff-5 and of the 120 MHz revision from run eco120-so-2 (both
-in clean-1) unless another run is named. Slack is the worst over both modes.
+Figures of the base come from run signoff-6 and of the 120 MHz revision from run eco120-so-3 (both
+in release12-1, commit 5283861) unless another run is named. Slack is the worst over both modes.
 
 | Target | Specification | Base, 8.680 ns | 120 MHz revision, 8.333 ns |
 |---|---|---|---|
-| Pixel clock, slow corner with OCV | 8.680 ns and, after ECO, 8.333 ns | setup +0.694 ns (func) and +6.066 ns (shift), TNS 0 | setup +0.405 ns (func), TNS 0; goal period_ns 8.333 met |
-| Hold at slow, typical, fast | no negative slack; the specification's 50 ps ECO margin | +0.211, +0.143, +0.084 ns | +0.211, +0.149, +0.087 ns |
+| Pixel clock, slow corner with OCV | 8.680 ns and, after ECO, 8.333 ns | setup +0.735 ns (func) and +6.066 ns (shift), TNS 0 | setup +0.452 ns (func), TNS 0; goal period_ns 8.333 met |
+| Hold at slow, typical, fast | no negative slack; the specification's 50 ps ECO margin | +0.176, +0.130, +0.076 ns | +0.182, +0.134, +0.076 ns |
 | APB clock | 20 ns, asynchronous | passes | passes |
-| Scan shift | 40 ns, 8 chains | shift mode passes; own shift simulation passes (886 to 887 flops, 330 on pclk; run tests-1) | shift mode passes |
+| Scan shift | 40 ns, 8 chains | shift mode passes; own shift simulation passes (886 to 887 flops, 330 on pclk; run tests-2) | shift mode passes |
 | Latency | at most 28 clocks, fixed | 24 clocks for every beat (bench) | the same netlist logic (equiv, frozen logic) |
 | Throughput | one pixel per clock | pixels_per_clock = 1.0 | 1.0 |
-| Outline | 1.6:1 at 52% utilization, die at most 4,270,000 um2 | 2,612.0 x 1,632.5 um (4,264,090 um2, 1.600:1), 51.5% placed (run own-2), 53.7% routed | the same die, 53.7% |
-| Pins and layers | video west and east, APB and test south, clk south-west; signals Metal1 to Metal5 | floorplan check passes (run own-2); routing check passes | pins, pin order and outline frozen |
-| Clock insertion and skew | at most 2.7 ns and 0.6 ns | 2.487 ns insertion, 0.461 ns register skew (own-2); sign-off clock checks pass, port skew 0.087 ns | 2.487 ns, 0.462 ns (own-eco-2) |
-| Register band and clk spread | registers within 0.25 ns of the mean, all clk sinks within 0.6 ns | -0.211 to +0.251 ns (missed by 1 ps), 0.576 ns at the slow corner; fast corner passes (own-2) | the same (own-eco-2) |
-| SRAM clock offset | the specification's window, 0.15 to 0.35 ns (slow) and 0.06 to 0.35 ns (fast) ahead of the mean | six of nine inside at the slow corner, eight at the fast (missed, own-2) | the same |
+| Outline | 1.6:1 at 52% utilization, die at most 4,270,000 um2 | 2,612.0 x 1,632.5 um (4,264,090 um2, 1.600:1), 51.5% placed (run own-3), 53.6% routed | the same die, 53.7% |
+| Pins and layers | video west and east, APB and test south, clk south-west; signals Metal1 to Metal5 | floorplan check passes (run own-3); routing check passes | pins, pin order and outline frozen |
+| Clock insertion and skew | at most 2.7 ns and 0.6 ns | 2.484 ns insertion, 0.456 ns register skew (own-3); sign-off clock checks pass, port skew 0.127 ns | 2.485 ns, 0.457 ns (own-eco-3) |
+| Register band and clk spread | registers within 0.25 ns of the mean, all clk sinks within 0.6 ns | -0.208 to +0.248 ns, 0.572 ns at the slow corner; -0.103 to +0.174 ns, 0.329 ns at the fast (own-3) | -0.209 to +0.248 ns, 0.572 ns (own-eco-3) |
+| SRAM clock offset | the specification's window, 0.15 to 0.35 ns (slow) and 0.06 to 0.35 ns (fast) ahead of the mean | nine of nine inside at both corners: 0.169 to 0.323 ns (slow), 0.076 to 0.155 ns (fast) (own-3) | nine of nine (own-eco-3) |
 | Electrical | Liberty's slew, capacitance and fanout | 0 misses in both modes at every corner (19 of 19 items) | 0 misses |
-| DRC and LVS | no marker, every pin on its net | DRC 0 markers with the main rules (extra rules running, extra-3); LVS passes | DRC 0 markers with the main rules (extra rules running, extra-4); LVS passes |
-| Static IR drop | at most 3% per rail | 0.12% (1.45 mV on VSS, 1.33 mV on VDD) at the 544 TopMetal2 crossings of each rail | 0.13% (1.51 mV) |
-| Power | workload at the signed-off period | 47.2 mW, 20.9 mW of it in the clock network | 49.1 mW, 21.7 mW in the clock network |
-| ECO size | at most 4% of the instances changed or moved, no flop added, clock topology kept | - | 60 of 58,591 (0.10%), 0 registers added, clock topology unchanged (run eco-check-3) |
-| Size | about 33,000 cells (an estimate); the limits' ceiling of 66,000 | 44,734 logic cells at SECTIONS = 2; 58,591 instances | 58,648 instances |
-| Hand-off views | Liberty within the notes' tolerance of flat timing | PASS at every corner within 20 ps, worst +19.9 ps (run views-4) | PASS at every corner within 20 ps, worst +19.9 ps (run views-5) |
+| DRC and LVS | no marker, every pin on its net | DRC 0 markers with the main rules (extra rules running, extra-7); LVS passes | DRC 0 markers with the main rules (extra rules running, extra-8); LVS passes |
+| Static IR drop | at most 3% per rail | 0.12% (1.44 mV on VSS, 1.33 mV on VDD) at the 544 TopMetal2 crossings of each rail | 0.13% (1.50 mV on VSS, 1.39 mV on VDD) |
+| Power | workload at the signed-off period | 47.1 mW, 20.8 mW of it in the clock network | 48.9 mW, 21.6 mW in the clock network |
+| ECO size | at most 4% of the instances changed or moved, no flop added, clock topology kept | - | 87 of 58,533 (0.15%), 0 registers added, clock topology unchanged (run eco-check-4) |
+| Size | about 33,000 cells (an estimate); the limits' ceiling of 66,000 | 44,734 logic cells at SECTIONS = 2; 58,533 instances | 58,580 instances |
+| Hand-off views | Liberty within the notes' tolerance of flat timing | PASS at every corner within 20 ps, worst +19.9 ps (run views-6) | PASS at every corner within 20 ps, worst +19.9 ps (run views-7) |
 
 Each run is listed in [runs/runs.rst](runs/runs.rst) with its commit, and the records beside it give
 the reports' own lines: runs/electrical_closure.rst (slew, capacitance and fanout),
 runs/clock_closure.rst (the clock tree), runs/eco120_round1.rst and runs/eco120_round2.rst (the 120 MHz
-ECO of release 1.0), runs/eco120_release11.rst (the same rounds on the release 1.1 base) and
+ECO of release 1.0), runs/eco120_release11.rst and runs/eco120_release12.rst (the same rounds on the
+release 1.1 and 1.2 bases) and
 runs/views.rst (the hand-off views).
 
 ## What is closed and what is open
@@ -103,11 +99,12 @@ runs/views.rst (the hand-off views).
 Closed: the specification and interface notes, the reference model, the full RTL, the testbench,
 constraints for both modes, the flow from synthesis to GDS with the post-route rounds, the 120 MHz ECO
 with its rule check, the hand-off views of both revisions with their check, scan with its own shift
-simulation, the four-state reset simulation, the full-size frame test and the integration notes.
-Both sign-off configurations pass with every check of the command.
+simulation, the four-state reset simulation, the full-size frame test, the integration notes and,
+since release 1.2, every target of the project's clock report on both revisions. Both sign-off
+configurations pass with every check of the command.
 
-Open: the two clock report targets above, the extra DRC rules' verdict on the release 1.1 GDS of
-both revisions, and a passing `make signoff` as one command. The RTL is
+Open: the extra DRC rules' verdict on the release 1.2 GDS of both revisions (they passed on release
+1.1's), and with it a `make signoff` that passes as one command. The RTL is
 frozen at commit 36449a4. The cell count is above the requirement's estimate of 33,000, as the
 specification's sizing section explains; the specification's limits set a ceiling of 66,000, which
 both revisions meet.
@@ -141,8 +138,8 @@ instances changed or moved over all rounds together, no register added or remove
 with the same nets, drivers and sinks, its cells changed in drive strength only. `make eco120-check`
 runs it on every round and on the final database. `make eco120-check-fault` builds a database from
 the base that splits a clock net with a new buffer, turns a clock buffer into a delay cell, adds a
-flop and moves 5% of the cells, and requires all four items to fail (they do on the release 1.1
-base, run eco-fault-3: 2,932 instances or 5.00%, one register added, two clock net differences, one
+flop and moves 5% of the cells, and requires all four items to fail (they do on the release 1.2
+base, run eco-fault-4: 2,929 instances or 5.00%, one register added, two clock net differences, one
 clock cell of another function).
 
 | Command | What it does |
@@ -169,7 +166,7 @@ The rounds are described in runs/eco120_round1.rst and runs/eco120_round2.rst.
 | `make fullframe` | three 2,688 x 1,520 frames through the RTL against the model |
 | `make fourstate`, `make fourstate-netlist`, `make scan-sim` | the project's own reset and scan shift simulations |
 | `make picture` | the layout picture of the routed base (`build/msr/reports/layout.png`, copied to runs/final.png) |
-| `make -j 3 signoff` | both revisions to GDS with their views, the sign-off command on both, the extra DRC rules on both GDS, the own scripts and the tests, each part with its own status under `build/verdicts/`; it fails while any part fails (about 3 hours, and the extra DRC rules over three more) |
+| `make -j 3 signoff` | both revisions to GDS with their views, the sign-off command on both, the extra DRC rules on both GDS, the own scripts and the tests, each part with its own status under `build/verdicts/`; it fails while any part fails (about 3 hours from an empty build, and the extra DRC rules about three and a half more, runs clean-1 and extra-5) |
 | `make signoff-report` | the verdict of each part's last run, also after a part was run again alone (`make signoff-views`, `make signoff-extra` and the like) |
 
 Deliverables of each revision: GDS (`6_final.gds`), netlist (`6_final.v`), DEF and database in
