@@ -131,6 +131,32 @@ own-checks: finish
 	done; \
 	exit $$status
 
+# STRICT ANTENNA PROBE
+# Not a sign-off check and not part of make signoff: a run-time copy of the
+# kit's antenna deck in which a diode protects a layer only once that layer
+# joins it (scripts/strict_antenna.sh), run on the GDS of both revisions.
+# strict-antenna-cases shows it failing on two small layouts and passing on a
+# third (tests/cases/antenna/make_cases.py).
+strict-antenna: finish eco120
+	@status=0; \
+	scripts/strict_antenna.sh $(BUILD)/6_final.gds $(DESIGN) build/strict_antenna/base || status=1; \
+	scripts/strict_antenna.sh build/$(DESIGN)_eco120/6_final.gds $(DESIGN) build/strict_antenna/eco120 || status=1; \
+	exit $$status
+
+strict-antenna-cases:
+	@$(PYTHON_EXE) tests/cases/antenna/make_cases.py build/strict_antenna/cases
+	@status=0; \
+	for case in no_diode diode_above; do \
+	  scripts/strict_antenna.sh build/strict_antenna/cases/$$case.gds TOP build/strict_antenna/$$case > /dev/null; \
+	  if grep -q "^Ant.b_Metal1: 1 markers" build/strict_antenna/$$case/strict_antenna.txt 2>/dev/null; then \
+	    echo "strict-antenna-cases: $$case has its Metal1 marker, as expected"; \
+	  else echo "strict-antenna-cases: $$case has no Metal1 marker or no report, expected one"; status=1; fi; \
+	done; \
+	if scripts/strict_antenna.sh build/strict_antenna/cases/diode_m1.gds TOP build/strict_antenna/diode_m1 > /dev/null; then \
+	  echo "strict-antenna-cases: diode_m1 has no marker, as expected"; \
+	else echo "strict-antenna-cases: diode_m1 failed, expected no marker"; status=1; fi; \
+	exit $$status
+
 # LAYOUT PICTURE
 # The routed database drawn by unit over a dimmed supply grid. runs/final.png
 # is a copy of it.
