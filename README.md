@@ -10,19 +10,28 @@ routed database.
 
 ## Release 1.2
 
-**Both revisions are signed off, and the project's own clock report now passes every target.**
-Release 1.2 rebuilt both databases from the route-eco stage on with one command,
-`make -j 3 signoff SIGNOFF_CORES=4 SIGNOFF_ARGS=--record`, in a clone at commit 5283861 (run
-release12-1). Its build began with the stages up to route-repair of release 1.1's clean run (clean-1),
-whose inputs are unchanged, so `make` found them current by their content and ran route-eco,
-route-trim, route-retrim, route-hold, route-drv, finish, the ECO, both sign-off runs with their own
-checks, the tests and the views, and started the extra DRC rules. In it `signoff run signoff/msr.toml` gave SIGNOFF
-PASS on the base (run signoff-6, 28 checks) and `signoff run signoff/msr_eco120.toml` gave SIGNOFF PASS
-on the 120 MHz database (run eco120-so-3, 29 checks, its frozen keeps among them); both renewed
-`runs/signoff.csv`. The lock check is not applicable in a clone that has no specification lock folder
-beside it. The release runs in the project checkout, `signoff run --release` on each configuration,
-gave SIGNOFF PASS with the lock and the record checks (run release-5 at commit 56f4111, 30 checks,
-record 17 of 17; run release-6 at commit 90e67bd, 31 checks, record 17 of 17).
+**Both revisions are signed off, and the project's own clock report passes every target.**
+Release 1.2 was rebuilt from nothing in a clean clone at commit f63fd9b, with an empty build
+folder, by one command, `make -j 3 signoff SIGNOFF_CORES=4 SIGNOFF_ARGS=--record` (run clean-2):
+synthesis, every flow stage to GDS (111 minutes at 8 threads), the ECO, both sign-off runs with the
+own checks, the tests, the views of both revisions and the kit's extra DRC rules on both GDS. In it
+`signoff run signoff/msr.toml` gave SIGNOFF PASS on the base (run signoff-7, 28 checks) and
+`signoff run signoff/msr_eco120.toml` gave SIGNOFF PASS on the 120 MHz database (run eco120-so-4, 29
+checks, its frozen keeps among them); the own checks, the ECO rule check, the tests and the views
+passed (runs own-4, own-eco-4, eco-check-5, tests-3, views-8, views-9). Every figure that the two
+runs wrote to `runs/signoff.csv` equals the committed one from release12-1 (the clone's copy was left
+unchanged by --record), as do the figures of the own checks that release 1.2's records give (register
+band, spread, insertion, SRAM leads, the ECO's count, the views' worst difference), so the rebuild from an empty folder reproduced
+release12-1's databases in every figure that was read; release12-1's GDS no longer exists on this
+machine, so the two GDS were not compared byte for byte. The lock check is not applicable in a clone
+that has no specification lock folder beside it.
+
+The same command had first given release 1.2 in a clone at commit 5283861 (run release12-1), in a
+build that began with the stages up to route-repair of release 1.1's clean run (clean-1), found
+current by their content: signoff-6 (28 checks) and eco120-so-3 (29 checks) gave SIGNOFF PASS and
+renewed `runs/signoff.csv`. The release runs in the project checkout, `signoff run --release` on each
+configuration, gave SIGNOFF PASS with the lock and the record checks (run release-5 at commit 56f4111,
+30 checks, record 17 of 17; run release-6 at commit 90e67bd, 31 checks, record 17 of 17).
 
 Release 1.1 (databases from commit bc62035, release runs at 6338fc1, runs clean-1 to ci-4) and
 release 1.0 (commit 7ea37ab) are recorded in runs/runs.rst.
@@ -38,18 +47,27 @@ database): registers -0.208 to +0.248 ns around the mean at the slow corner, the
 0.169 to 0.323 ns ahead (slow) and 0.076 to 0.155 ns (fast), all clk sinks within 0.572 ns.
 
 The kit's extra DRC rules, which a release run leaves out above 10,000 cells, passed on the release
-1.1 GDS of both revisions: 862 rules, no marker (runs extra-5 and extra-6, 12,849 s and 12,695 s). On
-the release 1.2 GDS they were started inside release12-1 (runs extra-7 and extra-8) and were still
-running when this was written, so release 1.2 has no extra-rules verdict yet; it stays in
-`signoff/pending`. Release 1.2 reran the flow from route-eco on, so its GDS is not the one that
-extra-5 judged.
+1.1 GDS of both revisions: 862 rules, no marker (runs extra-5 and extra-6, 12,849 s and 12,695 s).
+Release 1.2 reran the flow from route-eco on, so its GDS is not the one that extra-5 judged. On the
+release 1.2 GDS the rules run inside clean-2 (runs extra-9 on the base, started at 22:17 UTC, and
+extra-10 on the 120 MHz GDS, started at 22:54 UTC; each took about three and a half hours on release
+1.1), and had not ended when this was written, so release 1.2 has no extra-rules verdict yet and the
+row stays in `signoff/pending`. The runs started inside release12-1 (extra-7, extra-8) were ended by
+a stop of the machine's session before they gave a verdict.
+
+A stricter antenna probe, outside sign-off, ran on the GDS of both revisions from clean-2: the kit's
+antenna deck, copied at run time with a diode counted for a layer only once that layer joins it
+(`scripts/strict_antenna.sh`, which `make strict-antenna` runs on both). It found no marker on
+either (runs antenna-1, 988 s, and antenna-2, 926 s). The kit's own deck counts a
+driver's diffusion that only a higher metal joins as protecting the lower metals too; the probe
+does not. `make strict-antenna-cases` shows the probe flagging a gate with no diode and one whose diode joins only on Metal2 (which the kit's deck passes),
+and passing one whose diode joins on Metal1 (run ant-cases-1).
 
 Still open:
 
-- the extra DRC rules' verdict on the release 1.2 GDS of both revisions (extra-7, extra-8), above;
-  it is the one row of `signoff/pending`.
-- `make signoff` as one command has passed every part but the extra DRC rules, which had not ended;
-  and it ran in a build that began with release 1.1's stages up to route-repair, not an empty one.
+- the extra DRC rules' verdict on the release 1.2 GDS of both revisions (extra-9, extra-10), above;
+  it is the one row of `signoff/pending`, and with it the last part of the one `make signoff`
+  command (clean-2) whose other parts all passed.
 
 ![Routed msr, run signoff-6](runs/final.png)
 
@@ -64,7 +82,9 @@ decimator (cyan), restore (brown) and statistics (navy). Clock tree cells are bl
 ## Targets and results
 
 Figures of the base come from run signoff-6 and of the 120 MHz revision from run eco120-so-3 (both
-in release12-1, commit 5283861) unless another run is named. Slack is the worst over both modes.
+in release12-1, commit 5283861) unless another run is named; the rebuild from an empty build at
+commit f63fd9b gave the same figures (signoff-7, eco120-so-4, own-4, own-eco-4, eco-check-5, views-8
+and views-9 in run clean-2). Slack is the worst over both modes.
 
 | Target | Specification | Base, 8.680 ns | 120 MHz revision, 8.333 ns |
 |---|---|---|---|
@@ -80,7 +100,7 @@ in release12-1, commit 5283861) unless another run is named. Slack is the worst 
 | Register band and clk spread | registers within 0.25 ns of the mean, all clk sinks within 0.6 ns | -0.208 to +0.248 ns, 0.572 ns at the slow corner; -0.103 to +0.174 ns, 0.329 ns at the fast (own-3) | -0.209 to +0.248 ns, 0.572 ns (own-eco-3) |
 | SRAM clock offset | the specification's window, 0.15 to 0.35 ns (slow) and 0.06 to 0.35 ns (fast) ahead of the mean | nine of nine inside at both corners: 0.169 to 0.323 ns (slow), 0.076 to 0.155 ns (fast) (own-3) | nine of nine (own-eco-3) |
 | Electrical | Liberty's slew, capacitance and fanout | 0 misses in both modes at every corner (19 of 19 items) | 0 misses |
-| DRC and LVS | no marker, every pin on its net | DRC 0 markers with the main rules (extra rules running, extra-7); LVS passes | DRC 0 markers with the main rules (extra rules running, extra-8); LVS passes |
+| DRC and LVS | no marker, every pin on its net | DRC 0 markers with the main rules (extra rules running, extra-9); LVS passes | DRC 0 markers with the main rules (extra rules running, extra-10); LVS passes |
 | Static IR drop | at most 3% per rail | 0.12% (1.44 mV on VSS, 1.33 mV on VDD) at the 544 TopMetal2 crossings of each rail | 0.13% (1.50 mV on VSS, 1.39 mV on VDD) |
 | Power | workload at the signed-off period | 47.1 mW, 20.8 mW of it in the clock network | 48.9 mW, 21.6 mW in the clock network |
 | ECO size | at most 4% of the instances changed or moved, no flop added, clock topology kept | - | 87 of 58,533 (0.15%), 0 registers added, clock topology unchanged (run eco-check-4) |
@@ -104,7 +124,7 @@ since release 1.2, every target of the project's clock report on both revisions.
 configurations pass with every check of the command.
 
 Open: the extra DRC rules' verdict on the release 1.2 GDS of both revisions (they passed on release
-1.1's), and with it a `make signoff` that passes as one command. The RTL is
+1.1's), the last part of the one `make signoff` from an empty build (clean-2). The RTL is
 frozen at commit 36449a4. The cell count is above the requirement's estimate of 33,000, as the
 specification's sizing section explains; the specification's limits set a ceiling of 66,000, which
 both revisions meet.
@@ -166,7 +186,8 @@ The rounds are described in runs/eco120_round1.rst and runs/eco120_round2.rst.
 | `make fullframe` | three 2,688 x 1,520 frames through the RTL against the model |
 | `make fourstate`, `make fourstate-netlist`, `make scan-sim` | the project's own reset and scan shift simulations |
 | `make picture` | the layout picture of the routed base (`build/msr/reports/layout.png`, copied to runs/final.png) |
-| `make -j 3 signoff` | both revisions to GDS with their views, the sign-off command on both, the extra DRC rules on both GDS, the own scripts and the tests, each part with its own status under `build/verdicts/`; it fails while any part fails (about 3 hours from an empty build, and the extra DRC rules about three and a half more, runs clean-1 and extra-5) |
+| `make -j 3 signoff` | both revisions to GDS with their views, the sign-off command on both, the extra DRC rules on both GDS, the own scripts and the tests, each part with its own status under `build/verdicts/`; it fails while any part fails (3 h 15 min from an empty build to the last part but the extra DRC rules, which take about three and a half hours from each GDS, run clean-2) |
+| `make strict-antenna`, `make strict-antenna-cases` | the stricter antenna probe (not a sign-off check) on both revisions' GDS, and on three small layouts where it must flag two and pass one |
 | `make signoff-report` | the verdict of each part's last run, also after a part was run again alone (`make signoff-views`, `make signoff-extra` and the like) |
 
 Deliverables of each revision: GDS (`6_final.gds`), netlist (`6_final.v`), DEF and database in
