@@ -282,9 +282,9 @@ Open items
 ----------
 
 - The kit's extra DRC rules passed on the release 1.1 GDS of both revisions (runs extra-5 and
-  extra-6, no marker). On the release 1.2 GDS of both revisions they were still running when these
-  notes were written (runs extra-9 and extra-10, in the rebuild from an empty build, clean-2); the
-  README gives their verdict once they end.
+  extra-6, no marker), and on the release 1.2 base GDS (run extra-9, in the rebuild from an empty
+  build, clean-2). On the release 1.2 GDS of the 120 MHz revision their last tile was still running
+  when these notes were written (run extra-10); the README gives its verdict once it ends.
 - The project's clock report passes every target on both revisions (runs own-3 and own-eco-3), with
   2 ps of margin on the slow corner's register band and 19 ps on bank 5's SRAM lead.
 - The Liberty views hold no shift-mode arcs.

@@ -49,10 +49,11 @@ database): registers -0.208 to +0.248 ns around the mean at the slow corner, the
 The kit's extra DRC rules, which a release run leaves out above 10,000 cells, passed on the release
 1.1 GDS of both revisions: 862 rules, no marker (runs extra-5 and extra-6, 12,849 s and 12,695 s).
 Release 1.2 reran the flow from route-eco on, so its GDS is not the one that extra-5 judged. On the
-release 1.2 GDS the rules run inside clean-2 (runs extra-9 on the base, started at 22:17 UTC, and
-extra-10 on the 120 MHz GDS, started at 22:54 UTC; each took about three and a half hours on release
-1.1), and had not ended when this was written, so release 1.2 has no extra-rules verdict yet and the
-row stays in `signoff/pending`. The runs started inside release12-1 (extra-7, extra-8) were ended by
+release 1.2 base GDS they gave drc PASS inside clean-2: 862 rules, no marker, with the GDS's wires and
+cells matching the database (run extra-9, 12,864 s; the command does not check inside the kit's SRAMs,
+and does not check density). On the 120 MHz GDS (run extra-10, started at 22:54 UTC) every part but
+its last tile had ended with no marker when this was written, so that revision has no extra-rules
+verdict yet and the row stays in `signoff/pending` for it. The runs started inside release12-1 (extra-7, extra-8) were ended by
 a stop of the machine's session before they gave a verdict.
 
 A stricter antenna probe, outside sign-off, ran on the GDS of both revisions from clean-2: the kit's
@@ -65,7 +66,7 @@ and passing one whose diode joins on Metal1 (run ant-cases-1).
 
 Still open:
 
-- the extra DRC rules' verdict on the release 1.2 GDS of both revisions (extra-9, extra-10), above;
+- the extra DRC rules' verdict on the release 1.2 GDS of the 120 MHz revision (extra-10), above;
   it is the one row of `signoff/pending`, and with it the last part of the one `make signoff`
   command (clean-2) whose other parts all passed.
 
@@ -100,7 +101,7 @@ and views-9 in run clean-2). Slack is the worst over both modes.
 | Register band and clk spread | registers within 0.25 ns of the mean, all clk sinks within 0.6 ns | -0.208 to +0.248 ns, 0.572 ns at the slow corner; -0.103 to +0.174 ns, 0.329 ns at the fast (own-3) | -0.209 to +0.248 ns, 0.572 ns (own-eco-3) |
 | SRAM clock offset | the specification's window, 0.15 to 0.35 ns (slow) and 0.06 to 0.35 ns (fast) ahead of the mean | nine of nine inside at both corners: 0.169 to 0.323 ns (slow), 0.076 to 0.155 ns (fast) (own-3) | nine of nine (own-eco-3) |
 | Electrical | Liberty's slew, capacitance and fanout | 0 misses in both modes at every corner (19 of 19 items) | 0 misses |
-| DRC and LVS | no marker, every pin on its net | DRC 0 markers with the main rules (extra rules running, extra-9); LVS passes | DRC 0 markers with the main rules (extra rules running, extra-10); LVS passes |
+| DRC and LVS | no marker, every pin on its net | DRC 0 markers with the main rules, and with the extra rules (run extra-9); LVS passes | DRC 0 markers with the main rules (extra rules running, extra-10); LVS passes |
 | Static IR drop | at most 3% per rail | 0.12% (1.44 mV on VSS, 1.33 mV on VDD) at the 544 TopMetal2 crossings of each rail | 0.13% (1.50 mV on VSS, 1.39 mV on VDD) |
 | Power | workload at the signed-off period | 47.1 mW, 20.8 mW of it in the clock network | 48.9 mW, 21.6 mW in the clock network |
 | ECO size | at most 4% of the instances changed or moved, no flop added, clock topology kept | - | 87 of 58,533 (0.15%), 0 registers added, clock topology unchanged (run eco-check-4) |
@@ -123,8 +124,8 @@ simulation, the four-state reset simulation, the full-size frame test, the integ
 since release 1.2, every target of the project's clock report on both revisions. Both sign-off
 configurations pass with every check of the command.
 
-Open: the extra DRC rules' verdict on the release 1.2 GDS of both revisions (they passed on release
-1.1's), the last part of the one `make signoff` from an empty build (clean-2). The RTL is
+Open: the extra DRC rules' verdict on the release 1.2 GDS of the 120 MHz revision (they passed on
+the base's, extra-9, and on release 1.1's of both), the last part of the one `make signoff` from an empty build (clean-2). The RTL is
 frozen at commit 36449a4. The cell count is above the requirement's estimate of 33,000, as the
 specification's sizing section explains; the specification's limits set a ceiling of 66,000, which
 both revisions meet.
