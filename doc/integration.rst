@@ -281,10 +281,16 @@ at the typical and fast corners. Static drop is 0.13% (1.39 mV on VDD, 1.50 mV o
 Open items
 ----------
 
-- The kit's extra DRC rules passed on the release 1.1 GDS of both revisions (runs extra-5 and
-  extra-6, no marker), and on the release 1.2 base GDS (run extra-9, in the rebuild from an empty
-  build, clean-2). On the release 1.2 GDS of the 120 MHz revision their last tile was still running
-  when these notes were written (run extra-10); the README gives its verdict once it ends.
+- The kit's extra DRC rules pass on the release 1.2 GDS of both revisions: 862 rules, no marker
+  (runs extra-9 and extra-10, in the rebuild from an empty build, clean-2). The sign-off command
+  does not check inside the kit's SRAMs.
+- The GDS carries no fill, and neither sign-off run checks density. The kit's density deck on the
+  base GDS (run density-1, outside sign-off) misses every global minimum: Activ 28.5% against 35%,
+  Metal1 25.1%, Metal2 15.2%, Metal3 18.4%, Metal4 16.5% and Metal5 9.4% against 35%, TopMetal1
+  5.6% and TopMetal2 0% against 25%, with 82 markers of the 800 um window rule (25%) on Metal1 to Metal5.
+  GatPoly (18.8%) and every maximum pass. Fill over the block, by a fill stage of the block or by
+  the SoC's fill with the block's area open to it, is still to be done; its added capacitance is
+  not in the views' parasitics.
 - The project's clock report passes every target on both revisions (runs own-3 and own-eco-3), with
   2 ps of margin on the slow corner's register band and 19 ps on bank 5's SRAM lead.
 - The Liberty views hold no shift-mode arcs.

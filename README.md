@@ -10,7 +10,9 @@ routed database.
 
 ## Release 1.2
 
-**Both revisions are signed off, and the project's own clock report passes every target.**
+**Both revisions are signed off, the project's own clock report passes every target, and one
+`make signoff` from an empty build passes every part, the kit's extra DRC rules on both GDS
+included (run clean-2).**
 Release 1.2 was rebuilt from nothing in a clean clone at commit f63fd9b, with an empty build
 folder, by one command, `make -j 3 signoff SIGNOFF_CORES=4 SIGNOFF_ARGS=--record` (run clean-2):
 synthesis, every flow stage to GDS (111 minutes at 8 threads), the ECO, both sign-off runs with the
@@ -49,11 +51,10 @@ database): registers -0.208 to +0.248 ns around the mean at the slow corner, the
 The kit's extra DRC rules, which a release run leaves out above 10,000 cells, passed on the release
 1.1 GDS of both revisions: 862 rules, no marker (runs extra-5 and extra-6, 12,849 s and 12,695 s).
 Release 1.2 reran the flow from route-eco on, so its GDS is not the one that extra-5 judged. On the
-release 1.2 base GDS they gave drc PASS inside clean-2: 862 rules, no marker, with the GDS's wires and
-cells matching the database (run extra-9, 12,864 s; the command does not check inside the kit's SRAMs,
-and does not check density). On the 120 MHz GDS (run extra-10, started at 22:54 UTC) every part but
-its last tile had ended with no marker when this was written, so that revision has no extra-rules
-verdict yet and the row stays in `signoff/pending` for it. The runs started inside release12-1 (extra-7, extra-8) were ended by
+release 1.2 GDS of both revisions they gave drc PASS inside clean-2: 862 rules, no marker, with the
+GDS's wires and cells matching the database (run extra-9 on the base, 12,864 s, and extra-10 on the
+120 MHz GDS, 12,896 s). The command does not check inside the kit's SRAMs, and does not check
+density (see the integration notes). The runs started inside release12-1 (extra-7, extra-8) were ended by
 a stop of the machine's session before they gave a verdict.
 
 A stricter antenna probe, outside sign-off, ran on the GDS of both revisions from clean-2: the kit's
@@ -64,11 +65,15 @@ driver's diffusion that only a higher metal joins as protecting the lower metals
 does not. `make strict-antenna-cases` shows the probe flagging a gate with no diode and one whose diode joins only on Metal2 (which the kit's deck passes),
 and passing one whose diode joins on Metal1 (run ant-cases-1).
 
-Still open:
-
-- the extra DRC rules' verdict on the release 1.2 GDS of the 120 MHz revision (extra-10), above;
-  it is the one row of `signoff/pending`, and with it the last part of the one `make signoff`
-  command (clean-2) whose other parts all passed.
+Nothing of the specification's targets is open, and `signoff/pending` is empty. Left as they are:
+the thin clock margins that runs/clock_closure.rst names (the slow register band 2 ps inside 0.25 ns,
+bank 5's SRAM lead 19 ps above 0.15 ns). A weakness that a probe found: the block's GDS carries no
+fill, and neither sign-off run checks density. The kit's density deck on the base GDS (run
+density-1, outside sign-off) finds every global minimum missed: Activ 28.5% (35%), Metal1 25.1%,
+Metal2 15.2%, Metal3 18.4%, Metal4 16.5%, Metal5 9.4% (35% each), TopMetal1 5.6% and TopMetal2 0%
+(25% each), and 82 markers of the 800 um window rule (25%) on Metal1 to Metal5; GatPoly (18.8%, 15%) and
+every maximum pass. The block is handed over unfilled; a fill stage of its own, or the SoC's fill
+over the block, is still to be done (doc/integration.rst).
 
 ![Routed msr, run signoff-6](runs/final.png)
 
@@ -101,7 +106,7 @@ and views-9 in run clean-2). Slack is the worst over both modes.
 | Register band and clk spread | registers within 0.25 ns of the mean, all clk sinks within 0.6 ns | -0.208 to +0.248 ns, 0.572 ns at the slow corner; -0.103 to +0.174 ns, 0.329 ns at the fast (own-3) | -0.209 to +0.248 ns, 0.572 ns (own-eco-3) |
 | SRAM clock offset | the specification's window, 0.15 to 0.35 ns (slow) and 0.06 to 0.35 ns (fast) ahead of the mean | nine of nine inside at both corners: 0.169 to 0.323 ns (slow), 0.076 to 0.155 ns (fast) (own-3) | nine of nine (own-eco-3) |
 | Electrical | Liberty's slew, capacitance and fanout | 0 misses in both modes at every corner (19 of 19 items) | 0 misses |
-| DRC and LVS | no marker, every pin on its net | DRC 0 markers with the main rules, and with the extra rules (run extra-9); LVS passes | DRC 0 markers with the main rules (extra rules running, extra-10); LVS passes |
+| DRC and LVS | no marker, every pin on its net | DRC 0 markers with the main rules, and with the extra rules (run extra-9); LVS passes | DRC 0 markers with the main rules, and with the extra rules (run extra-10); LVS passes |
 | Static IR drop | at most 3% per rail | 0.12% (1.44 mV on VSS, 1.33 mV on VDD) at the 544 TopMetal2 crossings of each rail | 0.13% (1.50 mV on VSS, 1.39 mV on VDD) |
 | Power | workload at the signed-off period | 47.1 mW, 20.8 mW of it in the clock network | 48.9 mW, 21.6 mW in the clock network |
 | ECO size | at most 4% of the instances changed or moved, no flop added, clock topology kept | - | 87 of 58,533 (0.15%), 0 registers added, clock topology unchanged (run eco-check-4) |
@@ -124,8 +129,9 @@ simulation, the four-state reset simulation, the full-size frame test, the integ
 since release 1.2, every target of the project's clock report on both revisions. Both sign-off
 configurations pass with every check of the command.
 
-Open: the extra DRC rules' verdict on the release 1.2 GDS of the 120 MHz revision (they passed on
-the base's, extra-9, and on release 1.1's of both), the last part of the one `make signoff` from an empty build (clean-2). The RTL is
+Since run clean-2 the kit's extra DRC rules pass on the release 1.2 GDS of both revisions, and one
+`make signoff` from an empty build passes every part. Open: nothing of the specification's targets;
+the thin clock margins and the density rules above. The RTL is
 frozen at commit 36449a4. The cell count is above the requirement's estimate of 33,000, as the
 specification's sizing section explains; the specification's limits set a ceiling of 66,000, which
 both revisions meet.
@@ -187,7 +193,7 @@ The rounds are described in runs/eco120_round1.rst and runs/eco120_round2.rst.
 | `make fullframe` | three 2,688 x 1,520 frames through the RTL against the model |
 | `make fourstate`, `make fourstate-netlist`, `make scan-sim` | the project's own reset and scan shift simulations |
 | `make picture` | the layout picture of the routed base (`build/msr/reports/layout.png`, copied to runs/final.png) |
-| `make -j 3 signoff` | both revisions to GDS with their views, the sign-off command on both, the extra DRC rules on both GDS, the own scripts and the tests, each part with its own status under `build/verdicts/`; it fails while any part fails (3 h 15 min from an empty build to the last part but the extra DRC rules, which take about three and a half hours from each GDS, run clean-2) |
+| `make -j 3 signoff` | both revisions to GDS with their views, the sign-off command on both, the extra DRC rules on both GDS, the own scripts and the tests, each part with its own status under `build/verdicts/`; it fails while any part fails (6 h 04 min from an empty build: 3 h 15 min to the last part but the extra DRC rules, which take about three and a half hours from each GDS, run clean-2) |
 | `make strict-antenna`, `make strict-antenna-cases` | the stricter antenna probe (not a sign-off check) on both revisions' GDS, and on three small layouts where it must flag two and pass one |
 | `make signoff-report` | the verdict of each part's last run, also after a part was run again alone (`make signoff-views`, `make signoff-extra` and the like) |
 
