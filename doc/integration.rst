@@ -217,8 +217,9 @@ section Resets) give the full behaviour.
 | Reset   | Domain | What the SoC sees                                                            |
 +=========+========+==============================================================================+
 | rst_n   | clk    | m_axis_tvalid falls in the first cycle of reset. After release the block     |
-|         |        | reloads the last committed configuration, at most 8 clk and 8 pclk cycles    |
-|         |        | after both resets are released, and ignores beats until the reload is done   |
+|         |        | reloads the last committed configuration, within 8 pclk cycles plus 8 clk    |
+|         |        | cycles after both resets are released, and ignores beats until the reload is |
+|         |        | done                                                                         |
 |         |        | and then until the next tuser. APB stays usable.                             |
 +---------+--------+------------------------------------------------------------------------------+
 | presetn | pclk   | The registers return to their defaults. pready stays low until the third     |

@@ -78,9 +78,11 @@ m_axis_tvalid is low, m_axis_tdata, m_axis_tuser and m_axis_tlast are zero.
 
 The block ignores beats while rst_n is low, after its release until the configuration reload is done,
 and then until the first beat with tuser. It passes through every beat that follows a stream error
-until the next tuser. Which frames are enhanced is set out under Validity in the specification. The
-engine needs the vertical blanking that the specification's run-length formula gives; a frame that
-starts earlier is an overrun and is passed through.
+until the next tuser. Which frames are enhanced is set out under Validity in the specification. A
+frame whose tuser arrives while the engine or the statistics unit is running or about to start is an
+overrun and is passed through (specification, Validity). Vertical blanking, counted in clocks from a
+frame's last beat to the next tuser, of at least the specification's run-length formula never gives
+an overrun.
 
 Registers
 ---------
@@ -101,7 +103,8 @@ reset, when pready stays low.
 |         |             |        |                    | 3 EXTRA_LINE, 4 PIXEL_RESET (sticky, W1C);  |
 |         |             |        |                    | 8 SURR_VALID, 9 STAT_VALID, 10 ENHANCING    |
 +---------+-------------+--------+--------------------+---------------------------------------------+
-| 0x00C   | FRAME_COUNT | RO     | 0                  | 15:0 tuser beats counted since rst_n        |
+| 0x00C   | FRAME_COUNT | RO     | 0                  | 15:0 tuser beats taken since rst_n (none    |
+|         |             |        |                    | before the reload ends)                     |
 +---------+-------------+--------+--------------------+---------------------------------------------+
 | 0x010   | WIDTH       | staged | 2688               | 11:0                                        |
 +---------+-------------+--------+--------------------+---------------------------------------------+
@@ -142,8 +145,13 @@ CTRL.COMMIT
 A write of CTRL with bit 0 set commits the staged set. It ends with PSLVERR high and changes nothing if
 BUSY is set, or if WIDTH is not a multiple of 32 from 64 to 2,688, or HEIGHT is not a multiple of 16
 from 16 to 1,536. Otherwise it ends with OKAY, and BUSY reads 1 from the next access on until the set
-has been applied and the handshake has ended. The pixel side applies the set at its next tuser. A set
-committed at least 16 clk and 4 pclk cycles before a tuser applies to that frame. A change of WIDTH or
+has been applied and the handshake has ended. BUSY reads 0 at most 6 pclk cycles plus 4 clk cycles
+after the set is applied. The pixel side applies the set at its next tuser. A set committed at least
+16 clk and 4 pclk cycles before a tuser applies to that frame. A COMMIT write acts at the pclk edge
+that ends its setup phase. One that completes 1 pclk cycle or more after the tuser is sampled applies
+at the next tuser; between the two bounds either frame may take it. While rst_n alone is low, BUSY
+reads 0 unless a commit was already in progress, and a COMMIT is taken and serves as the reload after
+the release. A change of WIDTH or
 HEIGHT clears SURR_VALID and STAT_VALID before that frame's mode is taken. Without video the commit
 stays BUSY until the first tuser.
 
@@ -151,7 +159,8 @@ STATUS
 ~~~~~~
 
 A write of 1 to a sticky bit clears it. A snapshot that arrives in the same cycle as the write sets its
-bits after the clear, so no event is lost. PIXEL_RESET is set by the snapshot that follows each release
+bits after the clear, so no event is lost. ENHANCING is 1 while the frame in progress, or the last one
+to end, is enhanced, and a stream error clears it. PIXEL_RESET is set by the snapshot that follows each release
 of rst_n, and so also after power-up.
 
 Where requests meet
@@ -170,13 +179,14 @@ Resets
 Each reset is asserted asynchronously and released through its domain's synchronizer.
 
 - rst_n alone: m_axis_tvalid falls in the first cycle of reset and the output stays idle. The pixel
-  side returns to the register defaults, clears SURR_VALID and STAT_VALID and FRAME_COUNT, and after
-  release reloads the last committed set through the configuration crossing, at most 8 clk and 8 pclk
-  cycles after release. Beats are ignored until the reload is done and then until the next tuser. APB
+  side returns to the register defaults, clears SURR_VALID, STAT_VALID, FRAME_COUNT, P1, P99 and GAIN,
+  and after release reloads the last committed set through the configuration crossing, within 8 pclk
+  cycles plus 8 clk cycles after release. Beats are ignored until the reload is done and then until the next tuser. APB
   stays usable throughout, and STATUS.PIXEL_RESET records the reset. A beat in the first cycle after
   release is ignored.
-- presetn alone: the registers return to their defaults and pready stays low until the third rising
-  pclk edge after release, so an access started in the first cycle after release waits. The pixel side keeps its
+- presetn alone: the registers return to their defaults. pready is sampled low at the first three
+  rising pclk edges after release and high from the fourth, so an access started in the first cycle
+  after release completes at the fourth edge, and a write acts at the third. The pixel side keeps its
   active set and keeps running. A commit in progress either applies the whole committed set at the next
   tuser or applies nothing, and BUSY reads 0 once the handshake has ended. The next rst_n then keeps the
   register defaults, because XFER_VALID is clear.

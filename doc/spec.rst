@@ -190,11 +190,16 @@ and the third is enhanced. Changes of COEFk, WEIGHTk, BETA, SPAN_MIN or ENABLE k
 A stream error is a line whose tlast is missing or early, a tuser before the configured last line has
 ended (short frame), or any beat between the configured last line and the next tuser (extra line or
 missing tuser). It clears both flags at once, stops a running engine, keeps the pixel path off the
-banks and switches the output to pass-through from the offending beat until the next tuser.
+banks and switches the output to pass-through from the offending beat (for a missing tlast, the line's
+last beat) until the next tuser. After a stream error nothing is checked until the next tuser, so only
+the first error of a frame is reported. An engine run that ends in the clock of the error does not set
+SURR_VALID.
 
 An overrun is a tuser that arrives while the engine or the statistics unit is still running, or while
 either is about to start (the statistics start 16 clocks after the last beat, and the engine after the
-decimator's last write). The engine run stops at once. A statistics run always completes, so the bins
+decimator's last write), or in the three clocks after the engine run ends, while the upsampler fetches
+the first line's nodes of the new surrounds. The tuser is judged at the input register. The engine run
+stops at once. A statistics run always completes, so the bins
 are empty for the next frame, but its result is discarded. Both flags are cleared and the new frame is
 passed through. A short frame needs no abort, because its tuser starts the next frame in every unit.
 
@@ -288,14 +293,17 @@ PSLVERR and changes nothing.
   takes effect at the third pclk edge after its release, more than 40 ns after its assertion, while a
   stale request is gone from the clk side within 4 clk cycles (35 ns). The margin holds at the
   specified clock periods.
-- rst_n resets the active set to the register defaults and the acknowledge. After release the clk side
-  raises a reload request. The pclk side answers it when idle with an ordinary request on the unchanged
-  transfer register, and the clk side applies it at once, without waiting for a frame. If XFER_VALID is
-  clear (nothing was committed since presetn or power-up) the pclk side first loads the register
-  defaults into the transfer register, so the defaults stay. Only the request and the transfer register
-  qualified by it cross. A commit already in
-  progress serves as the reload. The pixel side ignores all beats until the reload is done and then
-  waits for a tuser. The reload ends at most 8 pclk and 8 clk cycles after both resets are released.
+- rst_n resets the active set to the register defaults and the acknowledge. In the first clock after
+  release the clk side raises a reload request, from a flop that rst_n clears, so no request reaches
+  the pclk side while rst_n is low and BUSY reads 0 there unless a commit was already in progress. The
+  pclk side answers the request when idle with an ordinary request on the unchanged transfer
+  register, and the clk side applies it at once, without waiting for a frame. If XFER_VALID is clear
+  (nothing was committed since presetn or power-up) the pclk side first loads the register defaults
+  into the transfer register, so the defaults stay. Only the request and the transfer register
+  qualified by it cross. A commit already in progress serves as the reload. The pixel side ignores all
+  beats until the reload is done and then waits for a tuser. The reload ends within 8 pclk cycles plus
+  8 clk cycles after both resets are released (at most 5 pclk and 6 clk cycles by the synchronizer
+  stages).
 
 Status crossing
 ~~~~~~~~~~~~~~~
@@ -304,8 +312,12 @@ The clk side takes a snapshot of its status after every frame's statistics, on e
 overrun, and once after rst_n is released. A snapshot holds the event bits seen since the previous one
 (OVERRUN, LINE_ERROR, SHORT_FRAME, EXTRA_LINE, PIXEL_RESET), the live flags (SURR_VALID, STAT_VALID,
 ENHANCING), FRAME_COUNT, P1, P99 and GAIN. It crosses by a four-phase handshake. While the crossing is
-busy a new snapshot waits and later events are added to it, so no event is lost. The pclk side sets the
-sticky STATUS bits from the event bits and replaces the live fields.
+busy a new snapshot waits and later events are added to it, so no event is lost. rst_n drops events
+that have not yet crossed, and PIXEL_RESET reports the reset. A snapshot takes the live fields and
+FRAME_COUNT when it starts to cross, so the snapshot of an overrun or a short frame counts its tuser.
+The pclk side sets the sticky STATUS bits from the event bits and replaces the live fields. A snapshot
+reaches the registers at most 10 pclk cycles plus 10 clk cycles after the event or the statistics run
+that requests it (the first after rst_n 15 clk cycles later).
 
 The first request after rst_n waits 15 clocks after release. A short rst_n can cut off a request that
 the pclk side is still taking, and without the wait that request's late acknowledge would be taken as

@@ -25,6 +25,7 @@ module msr_config_cdc
   logic acknowledge;
   logic acknowledge_sync;
   logic reload;                         // pixel side waits for its set after rst_n
+  logic reload_request;
   logic reload_sync;
 
   msr_sync u_sync_request (
@@ -44,7 +45,7 @@ module msr_config_cdc
   msr_sync u_sync_reload (
     .clk   (pclk),
     .rst_n (presetn),
-    .d     (reload),
+    .d     (reload_request),
     .q     (reload_sync)
   );
 
@@ -88,6 +89,9 @@ module msr_config_cdc
   end
 
   // PIXEL SIDE
+  // The reload request crosses from a flop that rst_n clears. Taken from reload itself, which
+  // rst_n sets, the request would reach the pclk side during the reset, and its answer would
+  // hold BUSY high until the release.
   logic apply;
 
   assign apply = request_sync && !acknowledge && (reload || frame_start);
@@ -98,8 +102,10 @@ module msr_config_cdc
       cfg <= CONFIG_DEFAULT;
       acknowledge <= 1'b0;
       reload <= 1'b1;
+      reload_request <= 1'b0;
       cfg_size_changed <= 1'b0;
     end else begin
+      reload_request <= reload & !apply;
       if (apply) begin
         cfg <= transfer;
         acknowledge <= 1'b1;

@@ -101,6 +101,7 @@ module msr_video_in
   logic        tail_wait;               // good frame ended, statistics start pending
   logic [4:0]  tail_count;
   logic        stat_pending;            // statistics of a valid histogram running
+  logic [1:0]  fetch_wait;              // clocks after engine_done
   logic [15:0] frame_count;
 
   // BEAT CHECKS
@@ -130,7 +131,7 @@ module msr_video_in
   assign line_error   = accept & (pin_user | checking) & (pin_last != line_end);
   assign extra_line   = accept & !pin_user & started & !in_error & frame_ended;
   assign short_frame  = frame_start & checking;
-  assign overrun      = frame_start & (engine_busy | engine_start | dec_wait | stats_busy | stats_start | tail_wait);
+  assign overrun      = frame_start & (engine_busy | engine_done | (|fetch_wait) | engine_start | dec_wait | stats_busy | stats_start | tail_wait);
   assign stream_error = line_error | extra_line | short_frame;
   assign good_beat    = accept & (pin_user | checking) & !line_error;
   assign frame_end    = good_beat & !pin_user & pin_last & last_line;
@@ -196,10 +197,23 @@ module msr_video_in
   end
 
   // VALIDITY FLAGS
+  // The upsampler fetches the first line's window columns on engine_done, and they reach its
+  // node registers 9 clocks later. A tuser at the pin register in the clock of engine_done or
+  // in the two after it would load the window at stage 6 ahead of them, so it is an overrun.
   logic clear_flags;
 
   assign clear_flags = stream_error | overrun | (pos_sof & cfg_size_changed);
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_wait <= 2'b00;
+    end else begin
+      fetch_wait <= {fetch_wait[0], engine_done};
+    end
+  end
+
+  // engine_abort follows an error or overrun by one clock, and a run that finished in the
+  // clock of the error still raises engine_done in that clock, so such a done is ignored.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       surr_valid   <= 1'b0;
@@ -208,7 +222,7 @@ module msr_video_in
     end else begin
       if (clear_flags) begin
         surr_valid <= 1'b0;
-      end else if (engine_done) begin
+      end else if (engine_done & !engine_abort) begin
         surr_valid <= 1'b1;
       end
 

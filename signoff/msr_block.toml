@@ -79,7 +79,7 @@ reason = "each reset is asserted asynchronously and released through its domain'
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_cdc.request_reg", "u_config_cdc.acknowledge_reg", "u_config_cdc.reload_reg", "u_status_cdc.request_reg", "u_status_cdc.acknowledge_reg"]
+from = ["u_config_cdc.request_reg", "u_config_cdc.acknowledge_reg", "u_config_cdc.reload_request_reg", "u_status_cdc.request_reg", "u_status_cdc.acknowledge_reg"]
 reason = "four-phase request and acknowledge of the configuration and status crossings, and the reload request after rst_n, each through msr_sync"
 
 [[crossing]]
