@@ -111,7 +111,7 @@ foreach clock {clk pclk} {
   set earliest_arrival($clock) $earliest
   set latest_arrival($clock) $latest
   if {$clock eq "clk"} {
-    result "clk insertion" [expr {$mean <= 2.7}] [format "%.3f ns from the clk pin to the mean register arrival (at most 2.7)" $mean]
+    puts [format "INFO  %-18s %.3f ns from the clk pin to the mean register arrival" "clk mean arrival" $mean]
     result "clk register band" [expr {$mean - $earliest <= 0.25 && $latest - $mean <= 0.25}] \
       [format "registers from %.3f to %+.3f ns of the mean (within 0.25)" [expr {$earliest - $mean}] [expr {$latest - $mean}]]
   } else {
@@ -146,6 +146,17 @@ result "SRAMs" [expr {$macros == $expected}] "$macros SRAM clock pins judged, $e
 if {[llength $sram_times] && [info exists latest_arrival(clk)]} {
   set spread [expr {$latest_arrival(clk) - min($earliest_arrival(clk), [tcl::mathfunc::min {*}$sram_times])}]
   result "clk spread" [expr {$spread <= 0.6}] [format "SRAM pins and registers spread over %.3f ns (at most 0.6)" $spread]
+}
+
+# INSERTION
+# The specification's cap holds for every clk sink, so the latest register or
+# SRAM clock pin is judged, with the late derate.
+if {[info exists latest_arrival(clk)] && [llength $sram_times] == $expected} {
+  set latest [tcl::mathfunc::max $latest_arrival(clk) {*}$sram_times]
+  result "clk insertion" [expr {$latest <= 2.7}] [format "latest clk sink at %.3f ns from the clk pin, registers up to %.3f and SRAM clock pins up to %.3f (at most 2.7)" \
+    $latest $latest_arrival(clk) [tcl::mathfunc::max {*}$sram_times]]
+} else {
+  result "clk insertion" 0 "not every clk sink has an arrival"
 }
 
 puts [expr {$failures ? "clock report: $failures checks failed" : "clock report: every check passed"}]

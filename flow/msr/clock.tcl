@@ -194,7 +194,42 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 500 -apply_ndr none
+
+# LATENCY TARGET
+# The tree builder balances every branch to the latest one it estimates, the
+# engine's gated branch with the weak gate driving its roots (2.45 ns). The gate
+# drive below gives that gate a strong buffer, which takes about 0.2 ns off the
+# branch, so the builder's delay buffers hold every other branch 0.2 ns later
+# than needed, and the latest registers passed the 2.7 ns cap (run own-3). Two
+# delay buffers, about 0.1 ns each, come out of every path from the tap, nearest
+# the tap first, and the gated branch pass below settles the rest.
+set delay_buffers_removed 2
+set removed 0
+proc trim_delay_buffers {net loads budget} {
+  global removed
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match "sg13g2_buf_*" $master] && $master ne "sg13g2_slgcp_1"} continue
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [set output_net [$output getNet]] eq "NULL"} continue
+    set next [lmap load [$output_net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+    if {[string match "delaybuf_*" [$inst getName]] && $budget > 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output_net
+      foreach load $next { $load connect $net }
+      incr removed
+      trim_delay_buffers $net $next [expr {$budget - 1}]
+    } else {
+      trim_delay_buffers $output_net $next $budget
+    }
+  }
+}
+set tap_loads [lmap load [$input_net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+trim_delay_buffers $input_net $tap_loads $delay_buffers_removed
+puts "clock: $removed tree builder delay buffers removed, at most $delay_buffers_removed on any path"
 foreach net $trunk_nets { set_dont_touch [get_nets [$net getName]] }
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
