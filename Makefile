@@ -187,7 +187,7 @@ define verdict
 	echo "$(1): exit status $$status, log in $(VERDICTS)/$(1).log"
 endef
 
-.PHONY: signoff-base signoff-eco120 signoff-views signoff-extra signoff-eco120-extra signoff-tests eco120-build signoff-report
+.PHONY: signoff-base signoff-eco120 signoff-eco120-round1 signoff-views signoff-extra signoff-eco120-extra signoff-tests eco120-build signoff-report
 
 # The ECO's targets build in their own folder and never start the base's
 # stages, so under make -j they wait for the base here.
@@ -199,6 +199,11 @@ signoff-base: finish
 
 signoff-eco120: eco120-build
 	$(call verdict,eco120,signoff run signoff/msr_eco120.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); s=$$?; $(MAKE) --no-print-directory eco120-own-checks eco120-check || s=1; exit $$s)
+
+# Each 120 MHz round is signed off on its own database. The last round's is the
+# ECO's final database, signed off above.
+signoff-eco120-round1: eco120-build
+	$(call verdict,eco120_round1,$(MAKE) --no-print-directory eco120-signoff-round1)
 
 signoff-views: handoff eco120-build
 	$(call verdict,views,s=0; $(MAKE) --no-print-directory check-views || s=1; $(MAKE) --no-print-directory eco120-views || s=1; exit $$s)
@@ -212,13 +217,13 @@ signoff-eco120-extra: eco120-build
 signoff-tests: synth finish
 	$(call verdict,tests,s=0; for t in fourstate fourstate-netlist scan-sim fullframe; do $(MAKE) --no-print-directory $$t || s=1; done; exit $$s)
 
-signoff: signoff-extra signoff-eco120-extra signoff-base signoff-eco120 signoff-tests signoff-views
+signoff: signoff-extra signoff-eco120-extra signoff-base signoff-eco120 signoff-eco120-round1 signoff-tests signoff-views
 	@$(MAKE) --no-print-directory signoff-report
 
 # The verdicts of the last run of each part, also after a part was run again alone.
 signoff-report:
 	@status=0; \
-	for part in base eco120 views extra eco120_extra tests; do \
+	for part in base eco120 eco120_round1 views extra eco120_extra tests; do \
 	  result=$$(cat $(VERDICTS)/$$part.status 2>/dev/null || echo none); \
 	  grep -h "^SIGNOFF \|^PASS  drc\|^FAIL  drc\|^FAIL\|^clock report\|^views" $(VERDICTS)/$$part.log 2>/dev/null | sed "s/^/$$part: /"; \
 	  echo "$$part: exit status $$result"; \

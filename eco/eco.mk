@@ -14,10 +14,11 @@ ECO_SIGNOFF := signoff run $(ECO_CONFIG) -D base=$(BASE_DB) -j $(ECO_CORES)
 
 export ECO_PERIOD
 
-.PHONY: eco120 eco120-start eco120-round1 eco120-round2 eco120-signoff-round2 eco120-finish eco120-check eco120-check-fault eco120-signoff-round1 eco120-own-checks eco120-signoff
+.PHONY: eco120 eco120-start eco120-round1 eco120-round2 eco120-round1-finish eco120-finish eco120-check eco120-check-fault eco120-signoff-round1 eco120-own-checks eco120-signoff
 
 # Every ECO target works in its own folder, so the stage macro's BUILD is that folder.
 eco120 eco120-start eco120-round1 eco120-round2 eco120-finish: BUILD = $(ECO_BUILD)
+eco120-round1-finish: BUILD = $(ECO_BUILD)/round1
 
 eco120: eco120-finish
 
@@ -30,6 +31,13 @@ eco120-round1: eco120-start
 
 eco120-round2: eco120-round1
 	$(call stage,round2.odb,$(ECO_BUILD)/round1.odb $(ECO_COMMON) eco/round2.tcl,$(OPENROAD) eco/round2.tcl)
+
+# Round 1's database gets the finish step in a folder of its own, for its GDS
+# and its own sign-off run. Round 2 goes on from round1.odb, and the last
+# round's finish is the ECO's final database.
+eco120-round1-finish: eco120-round1
+	$(call stage,5_6_drv.odb,$(ECO_BUILD)/round1.odb,cp $(ECO_BUILD)/round1.odb $(ECO_BUILD)/round1/5_6_drv.odb)
+	$(call stage,6_final.odb,$(ECO_BUILD)/round1/5_6_drv.odb $(BACKEND_COMMON) $(FLOW_LIB)/finish.tcl eco/finish.tcl,$(OPENROAD) eco/finish.tcl)
 
 eco120-finish: eco120-round$(ECO_LAST_ROUND)
 	$(call stage,5_6_drv.odb,$(ECO_BUILD)/round$(ECO_LAST_ROUND).odb,cp $(ECO_BUILD)/round$(ECO_LAST_ROUND).odb $(ECO_BUILD)/5_6_drv.odb)
@@ -56,11 +64,10 @@ eco120-check-fault:
 	grep -E "^(PASS|FAIL|check_eco)" $(ECO_BUILD)/check_fault.txt; \
 	test $$(grep -c "^FAIL" $(ECO_BUILD)/check_fault.txt) -eq 4
 
-eco120-signoff-round1:
-	$(ECO_SIGNOFF) --only equiv,frozen,slack,electrical -D database=$(ECO_BUILD)/round1 --out build/signoff/msr_eco120_round1
-
-eco120-signoff-round2:
-	$(ECO_SIGNOFF) --only equiv,frozen,slack,electrical -D database=$(ECO_BUILD)/round2 --out build/signoff/msr_eco120_round2
+# The whole sign-off run at 8.333 ns on round 1's finished database. Round 2's
+# database is the ECO's final one, which eco120-signoff and make signoff run.
+eco120-signoff-round1: eco120-round1-finish
+	$(ECO_SIGNOFF) -D database=$(ECO_BUILD)/round1/6_final --out build/signoff/msr_eco120_round1
 
 # The project's own scripts on the ECO database, the clock report at both corners
 # on the parasitics of the ECO's last sign-off run.
