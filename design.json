@@ -74,7 +74,10 @@
    "+test=presetn",
    "+test=presetn_commit",
    "+test=short_frames",
-   "+test=stream_errors"
+   "+test=stream_errors",
+   "+test=overrun_window",
+   "+test=error_at_run_end",
+   "+test=rstn_commit"
   ]
  },
  "spec": "doc/spec.rst",

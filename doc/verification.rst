@@ -18,45 +18,57 @@ Bench runs
 
 The sign-off bench runs each entry below once, with the pixel clock at 8.680 ns and pclk at 20 ns.
 
-+----------------+-----------------------------------------------------------+--------------------+
-| Run            | What it checks                                            | Plan cases         |
-+================+===========================================================+====================+
-| workload       | 128 x 256 frames back to back at one pixel per clock, 4   | throughput, power  |
-|                | clocks of horizontal blanking; prints pixels_per_clock    | activity           |
-+----------------+-----------------------------------------------------------+--------------------+
-| gaps           | 96 x 384 (12 node rows) with tvalid gaps in about half    | 1, 10              |
-|                | the cycles                                                |                    |
-+----------------+-----------------------------------------------------------+--------------------+
-| heights        | 1, 2, 3 and 8 node rows (16, 48, 80 and 256 lines) with   | 1, 10              |
-|                | gaps, a size change each three frames                     |                    |
-+----------------+-----------------------------------------------------------+--------------------+
-| flat           | flat frames at SPAN_MIN = 0 (maximum gain), then a grey   | 6                  |
-|                | scene whose R fills every histogram bin                   |                    |
-+----------------+-----------------------------------------------------------+--------------------+
-| commits        | two commits in one frame with a BUSY poll, illegal sizes, | 7                  |
-|                | ENABLE off and on                                         |                    |
-+----------------+-----------------------------------------------------------+--------------------+
-| pixel_reset    | rst_n alone in mid-traffic at 64 x 32, a tuser in the     | 9, 13, resets      |
-|                | first cycle after release, reload with the sensor off;    |                    |
-|                | before the video, three rst_n trials against the status   |                    |
-|                | crossing (below)                                          |                    |
-+----------------+-----------------------------------------------------------+--------------------+
-| presetn        | presetn alone in mid-traffic, an access in the first      | resets             |
-|                | cycle after release                                       |                    |
-+----------------+-----------------------------------------------------------+--------------------+
-| presetn_commit | presetn from 12 clocks before to 2 after the applying     | 8                  |
-|                | tuser: the whole set or nothing                           |                    |
-+----------------+-----------------------------------------------------------+--------------------+
-| powerup        | no commit after power-up: register defaults, and a small  | 12                 |
-|                | frame flagged against the default size                    |                    |
-+----------------+-----------------------------------------------------------+--------------------+
-| stream_errors  | extra line, short line, long line, missing tuser, short   | 11                 |
-|                | frame, each followed by the recovery sequence             |                    |
-+----------------+-----------------------------------------------------------+--------------------+
-| overrun        | vertical blanking shorter than an engine run              | overrun            |
-+----------------+-----------------------------------------------------------+--------------------+
-| short_frames   | every frame shorter than HEIGHT, errors seen in STATUS    | 14                 |
-+----------------+-----------------------------------------------------------+--------------------+
++------------------+-----------------------------------------------------------+--------------------+
+| Run              | What it checks                                            | Plan cases         |
++==================+===========================================================+====================+
+| workload         | 128 x 256 frames back to back at one pixel per clock, 4   | throughput, power  |
+|                  | clocks of horizontal blanking; prints pixels_per_clock    | activity           |
++------------------+-----------------------------------------------------------+--------------------+
+| gaps             | 96 x 384 (12 node rows) with tvalid gaps in about half    | 1, 10              |
+|                  | the cycles                                                |                    |
++------------------+-----------------------------------------------------------+--------------------+
+| heights          | 1, 2, 3 and 8 node rows (16, 48, 80 and 256 lines) with   | 1, 10              |
+|                  | gaps, a size change each three frames                     |                    |
++------------------+-----------------------------------------------------------+--------------------+
+| flat             | flat frames at SPAN_MIN = 0 (maximum gain), then a grey   | 6                  |
+|                  | scene whose R fills every histogram bin                   |                    |
++------------------+-----------------------------------------------------------+--------------------+
+| commits          | two commits in one frame with a BUSY poll, illegal sizes, | 7                  |
+|                  | ENABLE off and on                                         |                    |
++------------------+-----------------------------------------------------------+--------------------+
+| pixel_reset      | rst_n alone in mid-traffic at 64 x 32, a tuser in the     | 9, 13, resets      |
+|                  | first cycle after release, reload with the sensor off;    |                    |
+|                  | before the video, three rst_n trials against the status   |                    |
+|                  | crossing (below)                                          |                    |
++------------------+-----------------------------------------------------------+--------------------+
+| presetn          | presetn alone in mid-traffic, an access in the first      | resets             |
+|                  | cycle after release                                       |                    |
++------------------+-----------------------------------------------------------+--------------------+
+| presetn_commit   | presetn from 12 clocks before to 2 after the applying     | 8                  |
+|                  | tuser: the whole set or nothing                           |                    |
++------------------+-----------------------------------------------------------+--------------------+
+| powerup          | no commit after power-up: register defaults, and a small  | 12                 |
+|                  | frame flagged against the default size                    |                    |
++------------------+-----------------------------------------------------------+--------------------+
+| stream_errors    | extra line, short line, long line, missing tuser, short   | 11                 |
+|                  | frame, each followed by the recovery sequence             |                    |
++------------------+-----------------------------------------------------------+--------------------+
+| overrun          | vertical blanking shorter than an engine run              | overrun            |
++------------------+-----------------------------------------------------------+--------------------+
+| short_frames     | every frame shorter than HEIGHT, errors seen in STATUS    | 14                 |
++------------------+-----------------------------------------------------------+--------------------+
+| overrun_window   | 160 x 16, a tuser 140 to 200 idle clocks after the last   | overrun            |
+|                  | beat, around the end of the engine run, each trial an     |                    |
+|                  | overrun or enhanced (below)                               |                    |
++------------------+-----------------------------------------------------------+--------------------+
+| error_at_run_end | 128 x 32, one beat without tuser 100 to 140 clocks after  | 11                 |
+|                  | the last beat, around the end of the engine run, each     |                    |
+|                  | followed by the recovery sequence                         |                    |
++------------------+-----------------------------------------------------------+--------------------+
+| rstn_commit      | a commit while rst_n is held low with the sensor off,     | 9, resets          |
+|                  | BUSY 0 before it and 1 after, and the first frame after   |                    |
+|                  | the reload at the committed size of 96 x 16               |                    |
++------------------+-----------------------------------------------------------+--------------------+
 
 The plan cases are the rows of the design review table. The full-size test (tests/run_fullframe.sh,
 ``make fullframe``) sends three 2,688 x 1,520 frames and checks all 4,085,760 pixels of the third,
@@ -138,6 +150,56 @@ off just after its take, as in the RTL's trial, the old acknowledge leaves the c
 9 after the second pulse (about 80 ns after the cut-off), and the shortened count of 8 ends at edge
 10. At the specified clock periods the shorter count therefore loses nothing. Both mutants are
 caught by the early PIXEL_RESET alone.
+
+Runs at the end of an engine run
+--------------------------------
+
+The overrun_window and error_at_run_end runs place a tuser or a stray beat in each clock of a window
+around the end of the engine run that follows a good frame. The last clock in which a tuser is still
+an overrun is a property of the RTL, so each overrun_window trial accepts either outcome and checks
+it completely:
+
+- Overrun: STATUS reads OVERRUN, no other event, and SURR_VALID and STAT_VALID at 0. The trial frame
+  and the next are passed through exactly, and the third is enhanced.
+- Enhanced: STATUS reads no event and both flags set. Every pixel of the trial frame and of the next
+  matches the model, with the surrounds and statistics of the frame before each.
+
+The bench reads STATUS at the middle line of the trial frame and takes the outcome from OVERRUN.
+A pixel that matches neither outcome, a frame that mixes them, or pixels that disagree with STATUS
+fail the run. The third frame of a trial is enhanced in both outcomes, and its short blanking starts
+the next trial.
+
+In error_at_run_end the first good frame's own engine run ends about five clocks before its
+statistics at 128 x 32, so its snapshot shows SURR_VALID set. The checks there are STAT_VALID at 0
+and the second good frame passed through.
+
+The rstn_commit run holds rst_n low with the sensor off. 250 clocks after the assertion it writes
+the staged registers, reads CTRL with BUSY 0, commits with OKAY and reads BUSY 1. rst_n is released
+3 clocks later, CTRL must read 0 within 8 clk and 8 pclk cycles, and the first tuser comes 40 clocks
+after release at the committed size.
+
+The three runs were seen to fail on the RTL of commit a00b630, with the bench built as the sign-off
+command builds it:
+
++------------------+-------------------------------------------------------------------------------+
+| Run              | Failure                                                                       |
++==================+===============================================================================+
+| overrun_window   | A tuser after 154 idle clocks is an overrun, but STATUS reads 00000101        |
+|                  | (SURR_VALID set). After 155 and 156 idle clocks the frame is enhanced with    |
+|                  | wrong pixels in line 0. 140 to 153 give a correct overrun, 157 to 200 a       |
+|                  | correct enhanced frame.                                                       |
++------------------+-------------------------------------------------------------------------------+
+| error_at_run_end | A beat 119 clocks after the last beat gives STATUS 00000108 (SURR_VALID set   |
+|                  | after the error), STAT_VALID set after the first good frame, and an enhanced  |
+|                  | second good frame. The other 40 offsets pass.                                 |
++------------------+-------------------------------------------------------------------------------+
+| rstn_commit      | CTRL reads 00000100 while rst_n is low, the commit ends with PSLVERR, and the |
+|                  | frames after the reload are checked against the old 64 x 32 set.              |
++------------------+-------------------------------------------------------------------------------+
+
+The three runs take 5.5, 5.7 and 0.1 s in the sign-off build, and the fifteen runs 18.9 s together.
+The bench now has fifteen runs, three more than the sign-off command allows, so its design check
+fails on the item bench/runs until runs are merged.
 
 Results
 -------

@@ -7,7 +7,7 @@ module msr_tb;
   localparam int FRAME_WORDS = 32;
   localparam int ACTION_WORDS = 16;
   localparam logic [35:0] NONE = '1;
-  localparam int MAX_FRAMES = 64;
+  localparam int MAX_FRAMES = 256;
 
   localparam int FLAG_TUSER = 0;
   localparam int FLAG_ENHANCED = 1;
@@ -24,6 +24,8 @@ module msr_tb;
   localparam int FLAG_ENH = 12;
   localparam int FLAG_COUNT_CHECK = 13;
   localparam int FLAG_RESET_OFFLINE = 14;
+  localparam int FLAG_RESET_HELD = 15;
+  localparam int FLAG_EITHER = 16;
 
   localparam int ACTION_COMMIT = 1;
   localparam int ACTION_COMMIT_ERROR = 2;
@@ -34,6 +36,8 @@ module msr_tb;
   localparam int ACTION_RSTN_APB = 7;
   localparam int ACTION_RSTN_POLL = 8;
   localparam int ACTION_STATUS_KEEP = 9;
+  localparam int ACTION_TRIAL_STATUS = 10;
+  localparam int ACTION_RSTN_COMMIT = 11;
   localparam int LINE_BLANK = 32'hFFFF;
 
   // REGISTER MAP
@@ -155,6 +159,11 @@ module msr_tb;
   bit          variant_a_ok [MAX_FRAMES];
   bit          variant_b_ok [MAX_FRAMES];
   bit          variant_seen [MAX_FRAMES];
+
+  // trial outcomes, read from STATUS during each trial frame
+  bit          outcome_known [MAX_FRAMES];
+  bit          outcome_overrun [MAX_FRAMES];
+  bit          rstn_commit_done;
 
   // CHECK HELPERS
   function automatic void fail(input string message);
@@ -337,7 +346,10 @@ module msr_tb;
       variant_a_ok[index] = 1;
       variant_b_ok[index] = 1;
       variant_seen[index] = 0;
+      outcome_known[index] = 0;
+      outcome_overrun[index] = 0;
     end
+    rstn_commit_done = 0;
     for (int index = 0; index < 16; index++) begin
       vectors[index] = '0;
     end
@@ -492,6 +504,22 @@ module msr_tb;
           drive_idle();
         end
       end
+      if (flag(frame, FLAG_RESET_HELD)) begin
+        drive_idle();
+        #1;
+        rst_n = 1'b0;
+        while (!rstn_commit_done) begin
+          drive_idle();
+        end
+        repeat (2) begin
+          drive_idle();
+        end
+        drive_idle();
+        release_rst_n();
+        repeat (40) begin
+          drive_idle();
+        end
+      end
       if (flag(frame, FLAG_RESET_BEFORE)) begin
         drive_idle();
         #1;
@@ -528,6 +556,7 @@ module msr_tb;
     logic [35:0] data;
     logic [35:0] alternative;
     bit          has_alternative;
+    bit          either;
     logic        tuser;
     logic        tlast;
     int          epoch;
@@ -548,6 +577,7 @@ module msr_tb;
     entry.data = '0;
     entry.alternative = '0;
     entry.has_alternative = 0;
+    entry.either = 0;
     entry.tuser = 1'b0;
     entry.tlast = 1'b0;
     entry.epoch = rst_epoch;
@@ -603,6 +633,11 @@ module msr_tb;
         entry.has_alternative = 1;
         entry.alternative = word(longint'(field(frame, 12)) + beat);
       end
+      if (flag(frame, FLAG_EITHER)) begin
+        entry.has_alternative = 1;
+        entry.either = 1;
+        entry.alternative = s_axis_tdata;
+      end
     end
     return entry;
   endfunction
@@ -652,8 +687,13 @@ module msr_tb;
       variant_b_ok[entry.frame] = 0;
     end
     if (!variant_a_ok[entry.frame] && !variant_b_ok[entry.frame]) begin
-      fail($sformatf("%s: pixel %h matches neither the committed set (%h) nor the previous set (%h)", position(entry),
-                     m_axis_tdata, entry.data, entry.alternative));
+      if (entry.either) begin
+        fail($sformatf("%s: pixel %h is neither the enhanced pixel (%h) nor the input (%h), or the frame mixes both",
+                       position(entry), m_axis_tdata, entry.data, entry.alternative));
+      end else begin
+        fail($sformatf("%s: pixel %h matches neither the committed set (%h) nor the previous set (%h)", position(entry),
+                       m_axis_tdata, entry.data, entry.alternative));
+      end
       variant_a_ok[entry.frame] = 1;
       variant_b_ok[entry.frame] = 1;
     end
@@ -828,23 +868,27 @@ module msr_tb;
     end
   endtask
 
-  task automatic commit(input int action, input logic error_expected);
-    logic [31:0] fields [11];
+  task automatic write_staged(input int action);
     logic [11:0] addresses [11];
-    logic        error;
-    for (int index = 0; index < 11; index++) begin
-      fields[index] = 32'(vectors[action + 4 + index]);
-    end
     addresses = '{REG_WIDTH, REG_HEIGHT, REG_MODE, REG_COEF1, REG_COEF1 + 12'h4, REG_COEF1 + 12'h8, REG_WEIGHT1,
                   REG_WEIGHT1 + 12'h4, REG_WEIGHT1 + 12'h8, REG_BETA, REG_SPAN_MIN};
     for (int index = 0; index < 11; index++) begin
-      expect_write(addresses[index], fields[index], 1'b0, "a staged register");
+      expect_write(addresses[index], 32'(vectors[action + 4 + index]), 1'b0, "a staged register");
     end
+  endtask
+
+  task automatic write_commit(input int action, input logic error_expected);
+    logic error;
     apb_write(REG_CTRL, 32'h1, error);
     if (error !== error_expected) begin
-      fail($sformatf("commit of %0dx%0d in frame %0d ends with PSLVERR %b, expected %b", fields[0], fields[1],
-                     src_frame, error, error_expected));
+      fail($sformatf("commit of %0dx%0d in frame %0d ends with PSLVERR %b, expected %b", vectors[action + 4],
+                     vectors[action + 5], src_frame, error, error_expected));
     end
+  endtask
+
+  task automatic commit(input int action, input logic error_expected);
+    write_staged(action);
+    write_commit(action, error_expected);
   endtask
 
   task automatic busy_poll(input int applied_frame);
@@ -1029,7 +1073,7 @@ module msr_tb;
     line = int'(vectors[base + 1]);
     kind = int'(vectors[base + 2]);
     value = int'(vectors[base + 3]);
-    if (kind != ACTION_RSTN_POLL && kind != ACTION_PRESETN_TUSER) begin
+    if (kind != ACTION_RSTN_POLL && kind != ACTION_PRESETN_TUSER && kind != ACTION_RSTN_COMMIT) begin
       wait_point(frame, line, $sformatf("action %0d", index));
     end
     case (kind)
@@ -1071,6 +1115,8 @@ module msr_tb;
           fail($sformatf("STATUS reads %h after clearing other bits, bits %h must stay", data, value));
         end
       end
+      ACTION_TRIAL_STATUS: trial_status(frame);
+      ACTION_RSTN_COMMIT: rstn_commit(base);
       default: fail($sformatf("unknown action %0d", kind));
     endcase
   endtask
@@ -1081,43 +1127,136 @@ module msr_tb;
     logic [31:0] value;
     logic [31:0] expected;
     logic [31:0] mask;
+    logic [35:0] flags;
+    logic [35:0] events;
+    int          stats_index;
+    int          trial;
     logic error;
     wait ((src_frame == frame && src_in_blank && cycle + 100 >= src_blank_end) || src_frame > frame);
     if (src_frame > frame) begin
       fail($sformatf("status check of frame %0d came too late", frame));
       return;
     end
+    flags = field(frame, 0);
+    events = field(frame, 13);
+    stats_index = 15;
+    if (flag(frame, FLAG_EITHER)) begin
+      trial = int'(field(frame, 19));
+      if (!outcome_known[trial]) begin
+        fail($sformatf("frame %0d: no STATUS read during trial frame %0d", frame, trial));
+        return;
+      end
+      if (outcome_overrun[trial]) begin
+        flags = field(frame, 22);
+        events = field(frame, 23);
+        stats_index = 24;
+      end
+      if (!flags[FLAG_STATUS]) begin
+        return;
+      end
+    end
     apb_read(REG_STATUS, status);
     apb_read(REG_FRAME_COUNT, count);
-    expected = 32'(field(frame, 13) & 36'h1F);
+    expected = 32'(events & 36'h1F);
     mask = 32'hFFFF_FFFF;
-    if (flag(frame, FLAG_SURR_CHECK)) begin
-      expected[8] = flag(frame, FLAG_SURR);
+    if (flags[FLAG_SURR_CHECK]) begin
+      expected[8] = flags[FLAG_SURR];
     end else begin
       mask[8] = 1'b0;
     end
-    if (flag(frame, FLAG_STAT_CHECK)) begin
-      expected[9] = flag(frame, FLAG_STAT);
+    if (flags[FLAG_STAT_CHECK]) begin
+      expected[9] = flags[FLAG_STAT];
     end else begin
       mask[9] = 1'b0;
     end
-    if (flag(frame, FLAG_ENH_CHECK)) begin
-      expected[10] = flag(frame, FLAG_ENH);
+    if (flags[FLAG_ENH_CHECK]) begin
+      expected[10] = flags[FLAG_ENH];
     end else begin
       mask[10] = 1'b0;
     end
     if ((status & mask) !== (expected & mask)) begin
       fail($sformatf("frame %0d: STATUS reads %h, expected %h (mask %h)", frame, status, expected, mask));
     end
-    if (flag(frame, FLAG_COUNT_CHECK) && count !== 32'(field(frame, 14))) begin
+    if (flags[FLAG_COUNT_CHECK] && count !== 32'(field(frame, 14))) begin
       fail($sformatf("frame %0d: FRAME_COUNT reads %0d, expected %0d", frame, count, field(frame, 14)));
     end
-    if (flag(frame, FLAG_STATS)) begin
-      expect_read(REG_P1, sign_extend(field(frame, 15)), $sformatf("frame %0d P1", frame));
-      expect_read(REG_P99, sign_extend(field(frame, 16)), $sformatf("frame %0d P99", frame));
-      expect_read(REG_GAIN, 32'(field(frame, 17)), $sformatf("frame %0d GAIN", frame));
+    if (flags[FLAG_STATS]) begin
+      expect_read(REG_P1, sign_extend(field(frame, stats_index)), $sformatf("frame %0d P1", frame));
+      expect_read(REG_P99, sign_extend(field(frame, stats_index + 1)), $sformatf("frame %0d P99", frame));
+      expect_read(REG_GAIN, 32'(field(frame, stats_index + 2)), $sformatf("frame %0d GAIN", frame));
     end
     apb_write(REG_STATUS, 32'h1F, error);
+  endtask
+
+  // OVERRUN WINDOW TRIALS
+  // The latest snapshot during a trial frame is the overrun's own, taken after both flags were
+  // cleared, or else the previous frame's statistics with both flags set. ENHANCING is left out
+  // because the overrun snapshot can meet the mode change of the previous frame.
+  task automatic trial_status(input int frame);
+    logic [31:0] status;
+    logic [31:0] expected;
+    string       outcome;
+    logic error;
+    apb_read(REG_STATUS, status);
+    outcome_known[frame] = 1;
+    outcome_overrun[frame] = status[0];
+    if (status[0]) begin
+      outcome = "an overrun";
+      expected = 32'h001;
+    end else begin
+      outcome = "an enhanced frame";
+      expected = 32'h300;
+    end
+    if ((status & 32'h31F) !== expected) begin
+      fail($sformatf("trial frame %0d: STATUS reads %h, expected %h (mask 31f) for %s", frame, status, expected,
+                     outcome));
+    end
+    apb_write(REG_STATUS, 32'h1F, error);
+  endtask
+
+  function automatic int trial_idle(input int frame);
+    return hblank + int'(field(frame - 1, 9));
+  endfunction
+
+  task automatic check_trials();
+    int    trial;
+    string outcome;
+    for (int frame = 0; frame < frame_count; frame++) begin
+      if (!flag(frame, FLAG_EITHER)) begin
+        continue;
+      end
+      trial = int'(field(frame, 19));
+      if (!outcome_known[trial]) begin
+        fail($sformatf("frame %0d: trial frame %0d has no outcome", frame, trial));
+      end else if (outcome_overrun[trial] && !variant_b_ok[frame]) begin
+        fail($sformatf("frame %0d: trial frame %0d was an overrun, but frame %0d was not passed through", frame,
+                       trial, frame));
+      end else if (!outcome_overrun[trial] && !variant_a_ok[frame]) begin
+        fail($sformatf("frame %0d: trial frame %0d was no overrun, but frame %0d is not the enhanced frame", frame,
+                       trial, frame));
+      end
+      if (frame == trial && outcome_known[trial]) begin
+        outcome = outcome_overrun[frame] ? "overrun" : "enhanced";
+        $display("trial frame %0d, tuser at edge L+%0d after %0d idle clocks: %s", frame, trial_idle(frame) + 1,
+                 trial_idle(frame), outcome);
+      end
+    end
+  endtask
+
+  // COMMIT WHILE rst_n IS LOW
+  task automatic rstn_commit(input int action);
+    wait (!rst_n);
+    repeat (250) begin
+      @(posedge clk);
+    end
+    write_staged(action);
+    expect_read(REG_CTRL, 32'h0, "CTRL while rst_n is low");
+    write_commit(action, 1'b0);
+    expect_read(REG_CTRL, 32'h100, "CTRL after a commit while rst_n is low");
+    if (rst_n) begin
+      fail("rst_n released before the commit was checked");
+    end
+    rstn_commit_done = 1;
   endtask
 
   // STATUS CROSSING AFTER rst_n
@@ -1331,6 +1470,7 @@ module msr_tb;
     repeat (4) begin
       @(posedge pclk);
     end
+    check_trials();
     for (int frame = 0; frame < frame_count; frame++) begin
       if (flag(frame, FLAG_VARIANT)) begin
         if (!variant_seen[frame]) begin

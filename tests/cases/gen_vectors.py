@@ -32,6 +32,8 @@ FLAG_ENH_CHECK = 1 << 11
 FLAG_ENH = 1 << 12
 FLAG_COUNT_CHECK = 1 << 13
 FLAG_RESET_OFFLINE = 1 << 14
+FLAG_RESET_HELD = 1 << 15
+FLAG_EITHER = 1 << 16
 
 ACTION_COMMIT = 1
 ACTION_COMMIT_ERROR = 2
@@ -42,6 +44,8 @@ ACTION_PRESETN_TUSER = 6
 ACTION_RSTN_APB = 7
 ACTION_RSTN_POLL = 8
 ACTION_STATUS_KEEP = 9
+ACTION_TRIAL_STATUS = 10
+ACTION_RSTN_COMMIT = 11
 
 LINE_BLANK = 0xFFFF
 
@@ -60,6 +64,31 @@ def config(width, height, **fields):
 
 def blank_for(width, height):
     return model.run_bound(width, height) + 256
+
+
+def status_flags(result):
+    flags = 0
+    if result.status_check:
+        flags |= FLAG_STATUS
+        if result.stats is not None:
+            flags |= FLAG_STATS
+        if result.surr_valid is not None:
+            flags |= FLAG_SURR_CHECK | (FLAG_SURR if result.surr_valid else 0)
+        if result.stat_valid is not None:
+            flags |= FLAG_STAT_CHECK | (FLAG_STAT if result.stat_valid else 0)
+        if result.enhancing is not None:
+            flags |= FLAG_ENH_CHECK | (FLAG_ENH if result.enhancing else 0)
+        if result.frame_count is not None:
+            flags |= FLAG_COUNT_CHECK
+    return flags
+
+
+def same_state(first, second):
+    scalars = ("active", "surr_valid", "stat_valid", "p1", "p99", "gain", "frame_count", "events", "running",
+               "open_frame", "pending")
+    if any(getattr(first, name) != getattr(second, name) for name in scalars):
+        return False
+    return all(np.array_equal(a, b) for a, b in zip(first.surrounds, second.surrounds))
 
 
 class Plan:
@@ -128,6 +157,43 @@ class Plan:
         self.shadow = skipped
         return result_applied
 
+    def window_trial(self, idle):
+        """A frame whose tuser comes idle clocks after the previous frame's last beat, near the end of
+        that frame's engine run. Either outcome is modelled over this frame and the next (overrun or
+        enhanced), and the bench takes the one that STATUS shows during the frame. The third frame is
+        enhanced in both."""
+        before, result, _ = self.frames[-1]
+        assert result.enhanced and result.events == 0 and not self.msr.running
+        before.blank = idle - self.hblank
+        result.status_check = False
+        enhanced = self.msr
+        overrun = self.msr.copy()
+        overrun.running = True
+        trial = len(self.frames)
+        active = self.msr.active
+        for step in range(3):
+            sent = model.Frame(SCENE_NIGHT, active["width"], active["height"], self.scene_index,
+                               blank=blank_for(active["width"], active["height"]), seed=self.gap_seed)
+            self.scene_index += 1
+            result_enhanced = enhanced.frame(sent)
+            result_overrun = overrun.frame(sent)
+            if step < 2:
+                assert result_enhanced.enhanced and not result_overrun.enhanced
+                assert result_enhanced.events == 0
+                assert result_overrun.events == (model.STATUS_OVERRUN if step == 0 else 0)
+                # the bench clears OVERRUN once it has read it during the trial frame
+                result_overrun.events = 0
+                sent.either_of = trial
+                self.frames.append((sent, result_enhanced, result_overrun))
+            else:
+                assert result_enhanced.enhanced and result_overrun.enhanced
+                assert np.array_equal(result_enhanced.pixels, result_overrun.pixels)
+                assert result_enhanced.stats == result_overrun.stats
+                self.frames.append((sent, result_enhanced, None))
+        assert same_state(enhanced, overrun)
+        self.action(trial, active["height"] // 2, ACTION_TRIAL_STATUS)
+        return trial
+
     def make_identity(self):
         for sent, result, variant in self.frames:
             result.status_check = False
@@ -164,18 +230,8 @@ class Plan:
             flags |= FLAG_IGNORED if result.ignored else 0
             flags |= FLAG_RESET_BEFORE if sent.reset_before else 0
             flags |= FLAG_RESET_OFFLINE if getattr(sent, "reset_offline", False) else 0
-            if result.status_check:
-                flags |= FLAG_STATUS
-                if result.stats is not None:
-                    flags |= FLAG_STATS
-                if result.surr_valid is not None:
-                    flags |= FLAG_SURR_CHECK | (FLAG_SURR if result.surr_valid else 0)
-                if result.stat_valid is not None:
-                    flags |= FLAG_STAT_CHECK | (FLAG_STAT if result.stat_valid else 0)
-                if result.enhancing is not None:
-                    flags |= FLAG_ENH_CHECK | (FLAG_ENH if result.enhancing else 0)
-                if result.frame_count is not None:
-                    flags |= FLAG_COUNT_CHECK
+            flags |= FLAG_RESET_HELD if getattr(sent, "reset_held", False) else 0
+            flags |= status_flags(result)
             record[1] = sent.width
             record[2] = sent.height
             record[3] = sent.scene
@@ -197,11 +253,23 @@ class Plan:
             if result.config is not None:
                 record[20] = result.config["width"]
                 record[21] = result.config["height"]
+            either = getattr(sent, "either_of", None)
+            if either is not None:
+                # the overrun outcome: passed through, with its own status
+                flags |= FLAG_EITHER
+                record[19] = either
+                record[22] = status_flags(variant)
+                record[23] = variant.events
+                if variant.stats is not None:
+                    p1, p99, gain = variant.stats
+                    record[24] = p1 & 0x3FFFF
+                    record[25] = p99 & 0x3FFFF
+                    record[26] = gain
             if result.enhanced:
                 record[11] = offset
                 data.append(result.pixels.ravel())
                 offset += result.pixels.size
-                if variant is not None:
+                if variant is not None and either is None:
                     flags |= FLAG_VARIANT
                     record[12] = offset
                     data.append(variant.pixels.ravel())
@@ -439,6 +507,58 @@ def plan_short_frames(sections):
     return plan
 
 
+def plan_overrun_window(sections):
+    plan = Plan("overrun_window", hblank=8, sections=sections)
+    plan.commit(config(160, 16, weight=(255, 255, 255)))
+    for expect in "PPE":
+        plan.frame(expect=expect)
+
+    # the engine run after a 160 x 16 frame ends about 157 clocks after its last beat
+    for idle in range(140, 201):
+        plan.window_trial(idle)
+    return plan
+
+
+def plan_error_at_run_end(sections):
+    plan = Plan("error_at_run_end", hblank=8, sections=sections)
+    plan.commit(config(128, 32))
+    for expect in "PPE":
+        plan.frame(expect=expect)
+
+    # one beat without tuser sampled offset clocks after the last beat, about where the engine
+    # run after a 128 x 32 frame ends (118 clocks)
+    for offset in range(100, 141):
+        assert plan.frames[-1][1].events == 0
+        plan.frames[-1][0].blank = offset - 1 - plan.hblank
+        plan.frames[-1][1].status_check = False
+        plan.msr.running = True
+        plan.frame(expect="P", width=1, height=1, tuser=False)
+        for expect in "PPE":
+            plan.frame(expect=expect)
+    return plan
+
+
+def plan_rstn_commit(sections):
+    plan = Plan("rstn_commit", hblank=8, sections=sections)
+    plan.commit(config(64, 32, weight=(70, 90, 110), beta=72))
+    for expect in "PPE":
+        plan.frame(expect=expect)
+
+    # commit while rst_n is held low with the sensor off; the commit serves as the reload
+    committed = config(96, 16, weight=(120, 60, 30), beta=40, coef=(1800, 700, 300))
+    frame = len(plan.frames)
+    assert plan.msr.commit(committed)
+    plan.action(frame, 0, ACTION_RSTN_COMMIT, committed)
+    plan.msr.pixel_reset()
+    plan.action(frame, 0, ACTION_RSTN_POLL)
+    plan.frame(expect="P")
+    plan.frames[-1][0].reset_held = True
+    assert plan.msr.active == committed
+    for expect in "PE":
+        plan.frame(expect=expect)
+    return plan
+
+
 PLANS = {
     "workload": plan_workload,
     "gaps": plan_gaps,
@@ -452,6 +572,9 @@ PLANS = {
     "stream_errors": plan_stream_errors,
     "overrun": plan_overrun,
     "short_frames": plan_short_frames,
+    "overrun_window": plan_overrun_window,
+    "error_at_run_end": plan_error_at_run_end,
+    "rstn_commit": plan_rstn_commit,
 }
 
 
