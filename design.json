@@ -74,10 +74,7 @@
    "+test=presetn",
    "+test=presetn_commit",
    "+test=short_frames",
-   "+test=stream_errors",
-   "+test=overrun_window",
-   "+test=error_at_run_end",
-   "+test=rstn_commit"
+   "+test=stream_errors"
   ]
  },
  "spec": "doc/spec.rst",

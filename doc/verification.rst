@@ -18,57 +18,53 @@ Bench runs
 
 The sign-off bench runs each entry below once, with the pixel clock at 8.680 ns and pclk at 20 ns.
 
-+------------------+-----------------------------------------------------------+--------------------+
-| Run              | What it checks                                            | Plan cases         |
-+==================+===========================================================+====================+
-| workload         | 128 x 256 frames back to back at one pixel per clock, 4   | throughput, power  |
-|                  | clocks of horizontal blanking; prints pixels_per_clock    | activity           |
-+------------------+-----------------------------------------------------------+--------------------+
-| gaps             | 96 x 384 (12 node rows) with tvalid gaps in about half    | 1, 10              |
-|                  | the cycles                                                |                    |
-+------------------+-----------------------------------------------------------+--------------------+
-| heights          | 1, 2, 3 and 8 node rows (16, 48, 80 and 256 lines) with   | 1, 10              |
-|                  | gaps, a size change each three frames                     |                    |
-+------------------+-----------------------------------------------------------+--------------------+
-| flat             | flat frames at SPAN_MIN = 0 (maximum gain), then a grey   | 6                  |
-|                  | scene whose R fills every histogram bin                   |                    |
-+------------------+-----------------------------------------------------------+--------------------+
-| commits          | two commits in one frame with a BUSY poll, illegal sizes, | 7                  |
-|                  | ENABLE off and on                                         |                    |
-+------------------+-----------------------------------------------------------+--------------------+
-| pixel_reset      | rst_n alone in mid-traffic at 64 x 32, a tuser in the     | 9, 13, resets      |
-|                  | first cycle after release, reload with the sensor off;    |                    |
-|                  | before the video, three rst_n trials against the status   |                    |
-|                  | crossing (below)                                          |                    |
-+------------------+-----------------------------------------------------------+--------------------+
-| presetn          | presetn alone in mid-traffic, an access in the first      | resets             |
-|                  | cycle after release                                       |                    |
-+------------------+-----------------------------------------------------------+--------------------+
-| presetn_commit   | presetn from 12 clocks before to 2 after the applying     | 8                  |
-|                  | tuser: the whole set or nothing                           |                    |
-+------------------+-----------------------------------------------------------+--------------------+
-| powerup          | no commit after power-up: register defaults, and a small  | 12                 |
-|                  | frame flagged against the default size                    |                    |
-+------------------+-----------------------------------------------------------+--------------------+
-| stream_errors    | extra line, short line, long line, missing tuser, short   | 11                 |
-|                  | frame, each followed by the recovery sequence             |                    |
-+------------------+-----------------------------------------------------------+--------------------+
-| overrun          | vertical blanking shorter than an engine run              | overrun            |
-+------------------+-----------------------------------------------------------+--------------------+
-| short_frames     | every frame shorter than HEIGHT, errors seen in STATUS    | 14                 |
-+------------------+-----------------------------------------------------------+--------------------+
-| overrun_window   | 160 x 16, a tuser 140 to 200 idle clocks after the last   | overrun            |
-|                  | beat, around the end of the engine run, each trial an     |                    |
-|                  | overrun or enhanced (below)                               |                    |
-+------------------+-----------------------------------------------------------+--------------------+
-| error_at_run_end | 128 x 32, one beat without tuser 100 to 140 clocks after  | 11                 |
-|                  | the last beat, around the end of the engine run, each     |                    |
-|                  | followed by the recovery sequence                         |                    |
-+------------------+-----------------------------------------------------------+--------------------+
-| rstn_commit      | a commit while rst_n is held low with the sensor off,     | 9, resets          |
-|                  | BUSY 0 before it and 1 after, and the first frame after   |                    |
-|                  | the reload at the committed size of 96 x 16               |                    |
-+------------------+-----------------------------------------------------------+--------------------+
++----------------+-----------------------------------------------------------+--------------------+
+| Run            | What it checks                                            | Plan cases         |
++================+===========================================================+====================+
+| workload       | 128 x 256 frames back to back at one pixel per clock, 4   | throughput, power  |
+|                | clocks of horizontal blanking; prints pixels_per_clock    | activity           |
++----------------+-----------------------------------------------------------+--------------------+
+| gaps           | 96 x 384 (12 node rows) with tvalid gaps in about half    | 1, 10              |
+|                | the cycles                                                |                    |
++----------------+-----------------------------------------------------------+--------------------+
+| heights        | 1, 2, 3 and 8 node rows (16, 48, 80 and 256 lines) with   | 1, 10              |
+|                | gaps, a size change each three frames                     |                    |
++----------------+-----------------------------------------------------------+--------------------+
+| flat           | flat frames at SPAN_MIN = 0 (maximum gain), then a grey   | 6                  |
+|                | scene whose R fills every histogram bin                   |                    |
++----------------+-----------------------------------------------------------+--------------------+
+| commits        | two commits in one frame with a BUSY poll, illegal sizes, | 7                  |
+|                | ENABLE off and on                                         |                    |
++----------------+-----------------------------------------------------------+--------------------+
+| pixel_reset    | rst_n alone in mid-traffic at 64 x 32, a tuser in the     | 9, 13, resets      |
+|                | first cycle after release, reload with the sensor off;    |                    |
+|                | before the video, three rst_n trials against the status   |                    |
+|                | crossing (below); last, a commit while rst_n is held low, |                    |
+|                | BUSY 0 before it and 1 after, and the first frame after   |                    |
+|                | the reload at the committed size of 96 x 16               |                    |
++----------------+-----------------------------------------------------------+--------------------+
+| presetn        | presetn alone in mid-traffic, an access in the first      | resets             |
+|                | cycle after release                                       |                    |
++----------------+-----------------------------------------------------------+--------------------+
+| presetn_commit | presetn from 12 clocks before to 2 after the applying     | 8                  |
+|                | tuser: the whole set or nothing                           |                    |
++----------------+-----------------------------------------------------------+--------------------+
+| powerup        | no commit after power-up: register defaults, and a small  | 12                 |
+|                | frame flagged against the default size                    |                    |
++----------------+-----------------------------------------------------------+--------------------+
+| stream_errors  | extra line, short line, long line, missing tuser, short   | 11                 |
+|                | frame, each followed by the recovery sequence; then       |                    |
+|                | 128 x 32 without gaps, one beat without tuser 100 to 140  |                    |
+|                | clocks after the last beat, around the end of the engine  |                    |
+|                | run, each followed by the recovery sequence               |                    |
++----------------+-----------------------------------------------------------+--------------------+
+| overrun        | vertical blanking shorter than an engine run at 64 x 64;  | overrun            |
+|                | then 160 x 16, a tuser 140 to 200 idle clocks after the   |                    |
+|                | last beat, around the end of the engine run, each trial   |                    |
+|                | an overrun or enhanced (below)                            |                    |
++----------------+-----------------------------------------------------------+--------------------+
+| short_frames   | every frame shorter than HEIGHT, errors seen in STATUS    | 14                 |
++----------------+-----------------------------------------------------------+--------------------+
 
 The plan cases are the rows of the design review table. The full-size test (tests/run_fullframe.sh,
 ``make fullframe``) sends three 2,688 x 1,520 frames and checks all 4,085,760 pixels of the third,
@@ -151,13 +147,18 @@ off just after its take, as in the RTL's trial, the old acknowledge leaves the c
 10. At the specified clock periods the shorter count therefore loses nothing. Both mutants are
 caught by the early PIXEL_RESET alone.
 
-Runs at the end of an engine run
---------------------------------
+Trials at the end of an engine run
+----------------------------------
 
-The overrun_window and error_at_run_end runs place a tuser or a stray beat in each clock of a window
-around the end of the engine run that follows a good frame. The last clock in which a tuser is still
-an overrun is a property of the RTL, so each overrun_window trial accepts either outcome and checks
-it completely:
+The overrun and stream_errors runs end with trials that place a tuser or a stray beat in each clock
+of a window around the end of the engine run that follows a good frame. Each of these parts starts
+with a commit of its own size in the blanking of the run's last earlier frame, then three frames that
+pass, pass and are enhanced, so the first trial follows an enhanced frame with no event pending. The
+earlier frames of both runs are sent and checked exactly as before.
+
+In overrun the trials run at 160 x 16 after the 64 x 64 frames. The last clock in which a tuser is
+still an overrun is a property of the RTL, so each trial accepts either outcome and checks it
+completely:
 
 - Overrun: STATUS reads OVERRUN, no other event, and SURR_VALID and STAT_VALID at 0. The trial frame
   and the next are passed through exactly, and the third is enhanced.
@@ -169,43 +170,61 @@ A pixel that matches neither outcome, a frame that mixes them, or pixels that di
 fail the run. The third frame of a trial is enhanced in both outcomes, and its short blanking starts
 the next trial.
 
-In error_at_run_end the first good frame's own engine run ends about five clocks before its
-statistics at 128 x 32, so its snapshot shows SURR_VALID set. The checks there are STAT_VALID at 0
-and the second good frame passed through.
+In stream_errors the trials run at 128 x 32, and their frames are sent without tvalid gaps, so each
+stray beat comes exactly at its offset. The first good frame's own engine run ends about five clocks
+before its statistics, so its snapshot shows SURR_VALID set. The checks there are STAT_VALID at 0 and
+the second good frame passed through.
 
-The rstn_commit run holds rst_n low with the sensor off. 250 clocks after the assertion it writes
-the staged registers, reads CTRL with BUSY 0, commits with OKAY and reads BUSY 1. rst_n is released
-3 clocks later, CTRL must read 0 within 8 clk and 8 pclk cycles, and the first tuser comes 40 clocks
-after release at the committed size.
+The pixel_reset run ends with a commit while rst_n is held low with the sensor off. We put it there
+because that run already holds the other rst_n cases and ends in a steady enhanced state at
+64 x 32, so the committed 96 x 16 set differs from the active one in size and coefficients. Its
+status-crossing trials come before any video and are not affected. 250 clocks after the assertion
+the bench writes the staged registers, reads CTRL with BUSY 0, commits with OKAY and reads BUSY 1.
+rst_n is released 3 clocks later, CTRL must read 0 within 8 clk and 8 pclk cycles, and the first
+tuser comes 40 clocks after release at the committed size.
 
-The three runs were seen to fail on the RTL of commit a00b630, with the bench built as the sign-off
-command builds it:
+These three runs fail on the RTL of commit a00b630, with the bench built as the sign-off command
+builds it. Every failure lies in the added part, and the earlier frames of each run pass:
 
-+------------------+-------------------------------------------------------------------------------+
-| Run              | Failure                                                                       |
-+==================+===============================================================================+
-| overrun_window   | A tuser after 154 idle clocks is an overrun, but STATUS reads 00000101        |
-|                  | (SURR_VALID set). After 155 and 156 idle clocks the frame is enhanced with    |
-|                  | wrong pixels in line 0. 140 to 153 give a correct overrun, 157 to 200 a       |
-|                  | correct enhanced frame.                                                       |
-+------------------+-------------------------------------------------------------------------------+
-| error_at_run_end | A beat 119 clocks after the last beat gives STATUS 00000108 (SURR_VALID set   |
-|                  | after the error), STAT_VALID set after the first good frame, and an enhanced  |
-|                  | second good frame. The other 40 offsets pass.                                 |
-+------------------+-------------------------------------------------------------------------------+
-| rstn_commit      | CTRL reads 00000100 while rst_n is low, the commit ends with PSLVERR, and the |
-|                  | frames after the reload are checked against the old 64 x 32 set.              |
-+------------------+-------------------------------------------------------------------------------+
++----------------+---------------------------------------------------------------------------------+
+| Run            | Failure                                                                         |
++================+=================================================================================+
+| overrun        | A tuser after 154 idle clocks is an overrun, but STATUS reads 00000101          |
+|                | (SURR_VALID set). After 155, 156 and 157 idle clocks the frame is enhanced with |
+|                | wrong pixels in line 0 (38, 20 and 45 of them). 140 to 153 give a correct       |
+|                | overrun, 158 to 200 a correct enhanced frame.                                   |
++----------------+---------------------------------------------------------------------------------+
+| stream_errors  | A beat 119 clocks after the last beat gives STATUS 00000108 (SURR_VALID set     |
+|                | after the error), STAT_VALID set after the first good frame, and an enhanced    |
+|                | second good frame. The other 40 offsets pass.                                   |
++----------------+---------------------------------------------------------------------------------+
+| pixel_reset    | CTRL reads 00000100 while rst_n is low and the commit ends with PSLVERR. The    |
+|                | reload keeps the earlier 64 x 32 set, so the 96 x 16 frames after it show       |
+|                | LINE_ERROR and are not enhanced.                                                |
++----------------+---------------------------------------------------------------------------------+
 
-The three runs take 5.5, 5.7 and 0.1 s in the sign-off build, and the fifteen runs 18.9 s together.
-The bench now has fifteen runs, three more than the sign-off command allows, so its design check
-fails on the item bench/runs until runs are merged.
+When the trials ran on their own, with scene indices from 0, the wrong line 0 showed after 155 and
+156 idle clocks only. In the overrun run their scenes carry later indices, and with these the fault
+also shows after 157 idle clocks. A copy of the plan with the indices restarted at 0 gives the
+earlier 31 errors exactly, so the difference comes from the scenes alone.
+
+In the sign-off build on the RTL of a00b630, overrun takes 7.2 s, stream_errors 7.8 s and
+pixel_reset 0.7 s, and the twelve runs take 24.6 s together. They send the same frames as the
+fifteen separate runs did, which took 18.9 s under a lighter machine load (the workload run took
+1.2 s then and 1.6 s here). With the RTL mends for the three failures applied, every run passes,
+stream_errors takes 12.0 s and the twelve runs 30.5 s. That is under the sign-off limit of 40 s for
+all runs together, with less margin than before.
 
 Results
 -------
 
-- All twelve runs pass on the RTL (run bench-s3 of the run table). The bench check takes 24 s with
-  its build, and the runs take 14.7 s together. The workload gives pixels_per_clock = 1.0.
+- Nine of the twelve runs pass on the RTL of a00b630. The runs overrun, stream_errors and
+  pixel_reset fail there in their added parts, as listed above, so the bench check fails. Before
+  those parts were added, all twelve runs passed (run bench-s3 of the run table), with the bench
+  check taking 24 s with its build and the runs 14.7 s together. The workload gives
+  pixels_per_clock = 1.0.
+- The coverage, mutant and gatesim figures below predate the added parts. Mutants and gatesim need
+  every run to pass, so they can't be run again until the RTL is mended.
 - Coverage passes the 90% bars (run mut-4):
 
   +----------+-------------------+---------+

@@ -26,6 +26,7 @@ module msr_tb;
   localparam int FLAG_RESET_OFFLINE = 14;
   localparam int FLAG_RESET_HELD = 15;
   localparam int FLAG_EITHER = 16;
+  localparam int FLAG_NO_GAPS = 17;
 
   localparam int ACTION_COMMIT = 1;
   localparam int ACTION_COMMIT_ERROR = 2;
@@ -439,12 +440,14 @@ module msr_tb;
     int length;
     int beat;
     int reset_line;
+    bit gaps;
     width = int'(field(frame, 1));
     height = int'(field(frame, 2));
     odd_line = field(frame, 6) == NONE ? -1 : int'(field(frame, 6));
     odd_length = int'(field(frame, 7));
     lines = height + int'(field(frame, 8));
     reset_line = field(frame, 18) == NONE ? -1 : int'(field(frame, 18));
+    gaps = gap_rate != 0 && !flag(frame, FLAG_NO_GAPS);
     beat = 0;
     src_tuser_sent = 0;
     for (int y = 0; y < lines; y++) begin
@@ -452,7 +455,7 @@ module msr_tb;
       for (int x = 0; x < length; x++) begin
         if (!(release_first && beat == 0) && y != reset_line) begin
           gap_state = xorshift(gap_state);
-          while (gap_rate != 0 && int'(gap_state & 255) < gap_rate) begin
+          while (gaps && int'(gap_state & 255) < gap_rate) begin
             drive_idle();
             gap_state = xorshift(gap_state);
           end

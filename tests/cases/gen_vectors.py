@@ -34,6 +34,7 @@ FLAG_COUNT_CHECK = 1 << 13
 FLAG_RESET_OFFLINE = 1 << 14
 FLAG_RESET_HELD = 1 << 15
 FLAG_EITHER = 1 << 16
+FLAG_NO_GAPS = 1 << 17
 
 ACTION_COMMIT = 1
 ACTION_COMMIT_ERROR = 2
@@ -99,6 +100,7 @@ class Plan:
         self.hblank = hblank
         self.gap_rate = gap_rate
         self.gap_seed = gap_seed
+        self.gaps = True
         self.msr = model.Msr(sections)
         self.msr.pixel_reset()
         self.frames = []
@@ -130,6 +132,7 @@ class Plan:
             blank = blank_for(max(width, 64), max(height, 16))
             blank = max(blank, blank_for(active["width"], active["height"]))
         sent = model.Frame(scene, width, height, self.scene_index, blank=blank, seed=self.gap_seed, **options)
+        sent.no_gaps = not self.gaps
         self.scene_index += 1
         result = self.msr.frame(sent, check=check)
         if expect is not None:
@@ -174,6 +177,7 @@ class Plan:
         for step in range(3):
             sent = model.Frame(SCENE_NIGHT, active["width"], active["height"], self.scene_index,
                                blank=blank_for(active["width"], active["height"]), seed=self.gap_seed)
+            sent.no_gaps = not self.gaps
             self.scene_index += 1
             result_enhanced = enhanced.frame(sent)
             result_overrun = overrun.frame(sent)
@@ -231,6 +235,7 @@ class Plan:
             flags |= FLAG_RESET_BEFORE if sent.reset_before else 0
             flags |= FLAG_RESET_OFFLINE if getattr(sent, "reset_offline", False) else 0
             flags |= FLAG_RESET_HELD if getattr(sent, "reset_held", False) else 0
+            flags |= FLAG_NO_GAPS if getattr(sent, "no_gaps", False) else 0
             flags |= status_flags(result)
             record[1] = sent.width
             record[2] = sent.height
@@ -403,6 +408,20 @@ def plan_pixel_reset(sections):
     plan.frame(expect="I", reset_before=True)
     for expect in "PPE":
         plan.frame(expect=expect)
+
+    # commit while rst_n is held low with the sensor off; the commit serves as the reload
+    committed = config(96, 16, weight=(120, 60, 30), beta=40, coef=(1800, 700, 300))
+    frame = len(plan.frames)
+    assert plan.msr.active != committed
+    assert plan.msr.commit(committed)
+    plan.action(frame, 0, ACTION_RSTN_COMMIT, committed)
+    plan.msr.pixel_reset()
+    plan.action(frame, 0, ACTION_RSTN_POLL)
+    plan.frame(expect="P")
+    plan.frames[-1][0].reset_held = True
+    assert plan.msr.active == committed
+    for expect in "PE":
+        plan.frame(expect=expect)
     return plan
 
 
@@ -483,50 +502,13 @@ def plan_stream_errors(sections):
     plan.frame(expect="E", height=16)
     for expect in "PPE":
         plan.frame(expect=expect)
-    return plan
-
-
-def plan_overrun(sections):
-    plan = Plan("overrun", hblank=8, sections=sections)
-    plan.commit(config(64, 64))
-    for expect in "PPE":
-        plan.frame(expect=expect)
-    plan.frame(expect="E", blank=40)
-    for expect in "PPE":
-        plan.frame(expect=expect)
-    return plan
-
-
-def plan_short_frames(sections):
-    plan = Plan("short_frames", hblank=8, sections=sections)
-    plan.commit(config(64, 256))
-    for index in range(6):
-        plan.frame(width=64, height=32, expect="P", blank=600)
-        if index == 2:
-            plan.action(index, LINE_BLANK, ACTION_STATUS_KEEP, value=model.STATUS_SHORT_FRAME)
-    return plan
-
-
-def plan_overrun_window(sections):
-    plan = Plan("overrun_window", hblank=8, sections=sections)
-    plan.commit(config(160, 16, weight=(255, 255, 255)))
-    for expect in "PPE":
-        plan.frame(expect=expect)
-
-    # the engine run after a 160 x 16 frame ends about 157 clocks after its last beat
-    for idle in range(140, 201):
-        plan.window_trial(idle)
-    return plan
-
-
-def plan_error_at_run_end(sections):
-    plan = Plan("error_at_run_end", hblank=8, sections=sections)
-    plan.commit(config(128, 32))
-    for expect in "PPE":
-        plan.frame(expect=expect)
 
     # one beat without tuser sampled offset clocks after the last beat, about where the engine
-    # run after a 128 x 32 frame ends (118 clocks)
+    # run after a 128 x 32 frame ends (118 clocks); no tvalid gaps, so that each beat keeps its offset
+    plan.gaps = False
+    plan.commit(config(128, 32), frame=len(plan.frames) - 1, line=LINE_BLANK)
+    for expect in "PPE":
+        plan.frame(expect=expect)
     for offset in range(100, 141):
         assert plan.frames[-1][1].events == 0
         plan.frames[-1][0].blank = offset - 1 - plan.hblank
@@ -538,24 +520,31 @@ def plan_error_at_run_end(sections):
     return plan
 
 
-def plan_rstn_commit(sections):
-    plan = Plan("rstn_commit", hblank=8, sections=sections)
-    plan.commit(config(64, 32, weight=(70, 90, 110), beta=72))
+def plan_overrun(sections):
+    plan = Plan("overrun", hblank=8, sections=sections)
+    plan.commit(config(64, 64))
+    for expect in "PPE":
+        plan.frame(expect=expect)
+    plan.frame(expect="E", blank=40)
     for expect in "PPE":
         plan.frame(expect=expect)
 
-    # commit while rst_n is held low with the sensor off; the commit serves as the reload
-    committed = config(96, 16, weight=(120, 60, 30), beta=40, coef=(1800, 700, 300))
-    frame = len(plan.frames)
-    assert plan.msr.commit(committed)
-    plan.action(frame, 0, ACTION_RSTN_COMMIT, committed)
-    plan.msr.pixel_reset()
-    plan.action(frame, 0, ACTION_RSTN_POLL)
-    plan.frame(expect="P")
-    plan.frames[-1][0].reset_held = True
-    assert plan.msr.active == committed
-    for expect in "PE":
+    # the engine run after a 160 x 16 frame ends about 157 clocks after its last beat
+    plan.commit(config(160, 16, weight=(255, 255, 255)), frame=len(plan.frames) - 1, line=LINE_BLANK)
+    for expect in "PPE":
         plan.frame(expect=expect)
+    for idle in range(140, 201):
+        plan.window_trial(idle)
+    return plan
+
+
+def plan_short_frames(sections):
+    plan = Plan("short_frames", hblank=8, sections=sections)
+    plan.commit(config(64, 256))
+    for index in range(6):
+        plan.frame(width=64, height=32, expect="P", blank=600)
+        if index == 2:
+            plan.action(index, LINE_BLANK, ACTION_STATUS_KEEP, value=model.STATUS_SHORT_FRAME)
     return plan
 
 
@@ -572,9 +561,6 @@ PLANS = {
     "stream_errors": plan_stream_errors,
     "overrun": plan_overrun,
     "short_frames": plan_short_frames,
-    "overrun_window": plan_overrun_window,
-    "error_at_run_end": plan_error_at_run_end,
-    "rstn_commit": plan_rstn_commit,
 }
 
 
