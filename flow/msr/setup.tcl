@@ -44,7 +44,10 @@ set track_pitch_y 0.42
 set routing_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 # Share of each layer's tracks that global routing holds back. Crowding Metal2
 # slows detailed routing most, so the lower layers keep the largest share free.
-set route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal3 holds back 0.45, not 0.5: at 0.5 the bank read data leaving the middle
+# channel of the west column overflowed by one horizontal track in 11 gcells
+# along the column's east edge (run grt-c3-1).
+set route_adjustment {Metal2 0.65 Metal3 0.45 Metal4 0.15 Metal5 0.15}
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
 set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
