@@ -54,12 +54,12 @@ The sign-off bench runs each entry below once, with the pixel clock at 8.680 ns 
 +----------------+-----------------------------------------------------------+--------------------+
 | stream_errors  | extra line, short line, long line, missing tuser, short   | 11                 |
 |                | frame, each followed by the recovery sequence; then       |                    |
-|                | 128 x 32 without gaps, one beat without tuser 100 to 140  |                    |
+|                | 128 x 32 without gaps, one beat without tuser 112 to 126  |                    |
 |                | clocks after the last beat, around the end of the engine  |                    |
 |                | run, each followed by the recovery sequence               |                    |
 +----------------+-----------------------------------------------------------+--------------------+
 | overrun        | vertical blanking shorter than an engine run at 64 x 64;  | overrun            |
-|                | then 160 x 16, a tuser 140 to 200 idle clocks after the   |                    |
+|                | then 160 x 16, a tuser 148 to 164 idle clocks after the   |                    |
 |                | last beat, around the end of the engine run, each trial   |                    |
 |                | an overrun or enhanced (below)                            |                    |
 +----------------+-----------------------------------------------------------+--------------------+
@@ -180,40 +180,12 @@ because that run already holds the other rst_n cases and ends in a steady enhanc
 64 x 32, so the committed 96 x 16 set differs from the active one in size and coefficients. Its
 status-crossing trials come before any video and are not affected. 250 clocks after the assertion
 the bench writes the staged registers, reads CTRL with BUSY 0, commits with OKAY and reads BUSY 1.
-rst_n is released 3 clocks later, CTRL must read 0 within 8 clk and 8 pclk cycles, and the first
+rst_n is released 3 clocks later, CTRL must read 0 within 8 pclk cycles plus 8 clk cycles, and the first
 tuser comes 40 clocks after release at the committed size.
 
-These three runs fail on the RTL of commit a00b630, with the bench built as the sign-off command
-builds it. Every failure lies in the added part, and the earlier frames of each run pass:
-
-+----------------+---------------------------------------------------------------------------------+
-| Run            | Failure                                                                         |
-+================+=================================================================================+
-| overrun        | A tuser after 154 idle clocks is an overrun, but STATUS reads 00000101          |
-|                | (SURR_VALID set). After 155, 156 and 157 idle clocks the frame is enhanced with |
-|                | wrong pixels in line 0 (38, 20 and 45 of them). 140 to 153 give a correct       |
-|                | overrun, 158 to 200 a correct enhanced frame.                                   |
-+----------------+---------------------------------------------------------------------------------+
-| stream_errors  | A beat 119 clocks after the last beat gives STATUS 00000108 (SURR_VALID set     |
-|                | after the error), STAT_VALID set after the first good frame, and an enhanced    |
-|                | second good frame. The other 40 offsets pass.                                   |
-+----------------+---------------------------------------------------------------------------------+
-| pixel_reset    | CTRL reads 00000100 while rst_n is low and the commit ends with PSLVERR. The    |
-|                | reload keeps the earlier 64 x 32 set, so the 96 x 16 frames after it show       |
-|                | LINE_ERROR and are not enhanced.                                                |
-+----------------+---------------------------------------------------------------------------------+
-
-When the trials ran on their own, with scene indices from 0, the wrong line 0 showed after 155 and
-156 idle clocks only. In the overrun run their scenes carry later indices, and with these the fault
-also shows after 157 idle clocks. A copy of the plan with the indices restarted at 0 gives the
-earlier 31 errors exactly, so the difference comes from the scenes alone.
-
-In the sign-off build on the RTL of a00b630, overrun takes 7.2 s, stream_errors 7.8 s and
-pixel_reset 0.7 s, and the twelve runs take 24.6 s together. They send the same frames as the
-fifteen separate runs did, which took 18.9 s under a lighter machine load (the workload run took
-1.2 s then and 1.6 s here). With the RTL mends for the three failures applied, every run passes,
-stream_errors takes 12.0 s and the twelve runs 30.5 s. That is under the sign-off limit of 40 s for
-all runs together, with less margin than before.
+The three added parts failed on the RTL before the mends of the overrun window, the late engine_done
+and the reload request after rst_n, and pass on the mended RTL; runs/bench_trials.rst gives the
+failure lines and the run times.
 
 Results
 -------

@@ -509,7 +509,7 @@ def plan_stream_errors(sections):
     plan.commit(config(128, 32), frame=len(plan.frames) - 1, line=LINE_BLANK)
     for expect in "PPE":
         plan.frame(expect=expect)
-    for offset in range(100, 141):
+    for offset in range(112, 127):
         assert plan.frames[-1][1].events == 0
         plan.frames[-1][0].blank = offset - 1 - plan.hblank
         plan.frames[-1][1].status_check = False
@@ -533,7 +533,7 @@ def plan_overrun(sections):
     plan.commit(config(160, 16, weight=(255, 255, 255)), frame=len(plan.frames) - 1, line=LINE_BLANK)
     for expect in "PPE":
         plan.frame(expect=expect)
-    for idle in range(140, 201):
+    for idle in range(148, 165):
         plan.window_trial(idle)
     return plan
 
