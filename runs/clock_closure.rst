@@ -358,3 +358,51 @@ is 2 ps inside its 0.25 ns (the bank-port leaf clkbuf_leaf_147 north of the east
 route-retrim stage judges the SRAM pins on the database before route-hold and route-drv; those
 stages do not touch clock nets, and the leads moved by at most 3 ps between the two (run clock-r1
 against own-3).
+
+Attempt 7: insertion judged on the latest sink
+----------------------------------------------
+
+The specification caps the clock insertion delay at 2.7 ns, and the cap holds for every clk sink.
+The clock report had judged the mean register arrival (2.484 ns in own-3) while the latest register
+arrived at 2.732 ns with the late derate. The report now judges the latest register or SRAM clock
+pin against 2.7 ns and gives the mean as an INFO line. On the release 1.2 tree, rebuilt on its own
+placement and trimmed by route-repair (run clock-f2, 5_2_repair.odb with that stage's sign-off
+parasitics)::
+
+    INFO  clk mean arrival   2.494 ns from the clk pin to the mean register arrival
+    FAIL  clk insertion      latest clk sink at 2.741 ns from the clk pin, registers up to 2.741 and SRAM clock pins up to 2.260 (at most 2.7)
+
+Where the 2.45 ns come from. The register path of the release tree at the tree stage (run
+cts-path-1, estimated parasitics) runs through the four trunk buffers to 0.63 ns, then through seven
+sg13g2_buf_16 delay buffers of the tree builder (delaybuf_24 to delaybuf_30, about 0.1 ns each)
+before the root of the ungated register tree, which then takes six levels to the registers. With its
+debug output on (``set_debug_level CTS "insertion delay" 2``, run cts-debug-1) the tree builder's
+latency balancer gives each gated tree's average sink arrival and balances every branch to the
+latest::
+
+    register tree u_upsampler.column_clk: average sink arrival is 2.173e-09
+    register tree g_bank\[4\].u_bank.u_sram.capture_clk: average sink arrival is 2.157e-09
+    register tree u_engine.engine_clk: average sink arrival is 2.452e-09
+
+The engine's 535 registers hang on its weak sg13g2_slgcp_1 at that point. The tree stage then gives
+each gate of 32 or more registers a strong buffer, which made the engine's branch about 0.2 ns
+faster, and the gated-branch pass had to put a 0.21 ns delay cell in front of the engine's gate to
+bring it back to the mean that the delay buffers had set.
+
+Three ways to lower that target were tried on the release 1.2 placement, each in a copy of the tree
+stage outside the repository:
+
+- ``-delay_buffer_derate 0.5`` and ``0.75`` (runs cts-der-1 and cts-der-2): the balancer
+  inserted the same 31 delay buffers and the mean stayed at 2.447 ns. The derate does not reach
+  the latency balancer.
+- The gate buffers built ahead of the tree builder (run cts-drive-1): the builder then saw the gated
+  nets behind the buffers as trees of their own and balanced the engine's registers to 3.28 ns, with
+  90 delay buffers. The trial was stopped at the tree stage.
+- Two delay buffers taken out of every path from the tap after the tree builder, nearest the tap
+  first, ahead of the gate buffers and the gated-branch pass (run cts-trim-1): 8 delay buffers came
+  out (two of the seven at the register root and the pairs on the gated paths that had them), the
+  engine's path had none, and the gated-branch pass settled every branch within 0.06 ns after two
+  passes. The mean register arrival fell from 2.448 to 2.248 ns, with the SRAM clock pins 0.186 to
+  0.296 ns ahead of it.
+
+The third went into flow/msr/clock.tcl (commit 93832a5).
