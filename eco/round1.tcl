@@ -32,7 +32,7 @@ set cells [masters]
 set places [placements]
 remove_fillers
 set_routing_layers -signal [lindex $routing_layers 1]-[lindex $routing_layers end] -clock Metal4-[lindex $routing_layers end]
-dict for {layer adjustment} $route_adjustment { set_global_routing_layer_adjustment $layer $adjustment }
+set_route_capacity
 global_route -start_incremental
 
 # SLEW AND CAPACITANCE

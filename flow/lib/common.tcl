@@ -157,3 +157,22 @@ proc write_stage {name} {
   global out
   write_db $out/$name.odb
 }
+
+# ROUTING CAPACITY
+# Each layer's share held back, and the smaller shares at the bank channel
+# mouths. The floorplan's only soft blockages are those mouths.
+proc set_route_capacity {} {
+  global route_adjustment mouth_adjustment mouth_reach
+  dict for {layer adjustment} $route_adjustment { set_global_routing_layer_adjustment $layer $adjustment }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    set region [list [expr {[$box xMin] / double($dbu) - $mouth_reach}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu) + $mouth_reach}] [expr {[$box yMax] / double($dbu)}]]
+    dict for {layer adjustment} $mouth_adjustment {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
+    }
+  }
+}

@@ -19,8 +19,9 @@ if {$step eq "global"} {
   set_routing_layers -signal [lindex $routing_layers 1]-[lindex $routing_layers end] -clock Metal4-[lindex $routing_layers end]
 
   # CAPACITY
-  # The block's setup gives each layer's share held back (route_adjustment).
-  dict for {layer adjustment} $route_adjustment { set_global_routing_layer_adjustment $layer $adjustment }
+  # The block's setup gives each layer's share held back, and smaller shares at
+  # the bank channel mouths.
+  set_route_capacity
 
   # GLOBAL ROUTE
   # Detailed routing starts only from a global route without overflow.

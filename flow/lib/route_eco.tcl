@@ -80,7 +80,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set cells [masters]
   remove_fillers
   set_routing_layers -signal [lindex $routing_layers 1]-[lindex $routing_layers end] -clock Metal4-[lindex $routing_layers end]
-  dict for {layer adjustment} $route_adjustment { set_global_routing_layer_adjustment $layer $adjustment }
+  set_route_capacity
   global_route -start_incremental
   set clock_changes [expr {$round < $eco_rounds ? [trim_clock $round] : 0}]
   if {!$clock_changes && !$faults && [hold_met] && ![count_antennas]} {

@@ -41,7 +41,7 @@ set cells [masters]
 # routing runs incrementally, so only the nets that change get new guides.
 remove_fillers
 set_routing_layers -signal [lindex $routing_layers 1]-[lindex $routing_layers end] -clock Metal4-[lindex $routing_layers end]
-dict for {layer adjustment} $route_adjustment { set_global_routing_layer_adjustment $layer $adjustment }
+set_route_capacity
 global_route -start_incremental
 # Margins are small here, because each changed net is routed again.
 set route_setup_margin 0.05

@@ -44,11 +44,13 @@ set track_pitch_y 0.42
 set routing_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 # Share of each layer's tracks that global routing holds back. Crowding Metal2
 # slows detailed routing most, so the lower layers keep the largest share free.
-# The horizontal layers hold back less: the bank read data leaving the middle
-# channel of each bank column overflowed by one track in 6 to 11 gcells at the
-# channel's mouth (runs grt-c3-1 and grt-c3-2, Metal3 and Metal5), where
-# Metal5 is only 12% used overall.
-set route_adjustment {Metal2 0.65 Metal3 0.45 Metal4 0.15 Metal5 0.05}
+# The floorplan sizes the bank channels from the same shares.
+set route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# The horizontal layers hold back less within mouth_reach of each channel
+# mouth. The bank read data leaving the middle channels overflowed there by one
+# track in 4 to 11 gcells, on Metal3 and Metal5 (runs grt-c3-1 to grt-c3-3).
+set mouth_adjustment {Metal3 0.3 Metal5 0.05}
+set mouth_reach 100.0 ;# um either side of the mouth's soft blockage
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
 set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
