@@ -159,20 +159,8 @@ proc write_stage {name} {
 }
 
 # ROUTING CAPACITY
-# Each layer's share held back, and the smaller shares at the bank channel
-# mouths. The floorplan's only soft blockages are those mouths.
+# Each layer's share held back from global routing.
 proc set_route_capacity {} {
-  global route_adjustment mouth_adjustment mouth_reach
+  global route_adjustment
   dict for {layer adjustment} $route_adjustment { set_global_routing_layer_adjustment $layer $adjustment }
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} continue
-    set box [$blockage getBBox]
-    set region [list [expr {[$box xMin] / double($dbu) - $mouth_reach}] [expr {[$box yMin] / double($dbu)}] \
-      [expr {[$box xMax] / double($dbu) + $mouth_reach}] [expr {[$box yMax] / double($dbu)}]]
-    dict for {layer adjustment} $mouth_adjustment {
-      set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
-    }
-  }
 }

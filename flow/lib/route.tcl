@@ -19,8 +19,7 @@ if {$step eq "global"} {
   set_routing_layers -signal [lindex $routing_layers 1]-[lindex $routing_layers end] -clock Metal4-[lindex $routing_layers end]
 
   # CAPACITY
-  # The block's setup gives each layer's share held back, and smaller shares at
-  # the bank channel mouths.
+  # The block's setup gives each layer's share held back.
   set_route_capacity
 
   # GLOBAL ROUTE

@@ -84,7 +84,7 @@ set mouth_tracks 0.0 ;# free horizontal tracks per um of channel height
 foreach layer $routing_layers {
   if {[[[ord::get_db] getTech] findLayer $layer] eq "NULL"} { flow_fail "no layer $layer" }
   if {[[[[ord::get_db] getTech] findLayer $layer] getDirection] ne "HORIZONTAL" || $layer eq [lindex $routing_layers 0]} continue
-  set mouth_tracks [expr {$mouth_tracks + (1.0 - [dict get $route_adjustment $layer]) / $track_pitch_y}]
+  set mouth_tracks [expr {$mouth_tracks + (1.0 - [dict get $channel_adjustment $layer]) / $track_pitch_y}]
 }
 set channel_height {}
 foreach first {0 4} {

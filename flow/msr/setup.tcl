@@ -44,13 +44,13 @@ set track_pitch_y 0.42
 set routing_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 # Share of each layer's tracks that global routing holds back. Crowding Metal2
 # slows detailed routing most, so the lower layers keep the largest share free.
-# The floorplan sizes the bank channels from the same shares.
-set route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-# The horizontal layers hold back less within mouth_reach of each channel
-# mouth. The bank read data leaving the middle channels overflowed there by one
-# track in 4 to 11 gcells, on Metal3 and Metal5 (runs grt-c3-1 to grt-c3-3).
-set mouth_adjustment {Metal3 0.3 Metal5 0.05}
-set mouth_reach 100.0 ;# um either side of the mouth's soft blockage
+set route_adjustment {Metal2 0.65 Metal3 0.45 Metal4 0.15 Metal5 0.05}
+# The floorplan sizes the bank channels from larger shares of the horizontal
+# layers, so each channel mouth keeps a margin over what global routing gets.
+# With the same shares in both, the bank read data leaving the middle channels
+# overflowed at the mouths by one track in 4 to 11 gcells (runs grt-c3-1 to
+# grt-c3-3).
+set channel_adjustment {Metal3 0.5 Metal5 0.15}
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
 set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
