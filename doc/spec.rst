@@ -409,6 +409,13 @@ capacitance over the SRAMs, and the weak gates then took 0.40 to 0.72 ns. The hi
 24 registers hang on full leaf nets, where the buffer's own 0.1 ns can't be taken back higher up, so
 they keep the bare gate.
 
+The tree builder balances every branch to the latest one that it estimates, which is the engine's
+gated branch with the weak gate still driving its roots (2.45 ns at the slow corner). The gate's
+buffer makes that branch about 0.2 ns faster, so the tree stage takes two of the builder's delay
+buffers, about 0.1 ns each, out of every path from the trunk, nearest the trunk first. Left in, they
+held the latest register at 2.74 ns with the late derate, above the 2.7 ns cap, which holds for every
+clk sink (run clock-f2).
+
 A register leaf whose input wire is longer than 600 um is fed from the input of its driver, one
 buffer earlier. Only wires across the bank block are that long: the two north-east bank-port leaves
 fed over about 780 um up the east column arrived up to 0.31 ns after the mean once routed, while the
