@@ -71,6 +71,25 @@ proc split_loads {driver_pin keep cell name} {
   puts [format "%s: %s hands %d loads to %s at (%.1f, %.1f)" $::stage_tag $driver_pin [llength $far] $cell $x $y]
 }
 
+# A driver of the largest size whose load lies too far for it hands the whole
+# net to a strong buffer beside it. A bank-port gate whose one load sat in the
+# next channel, 460 um away over a bank, had no larger size and left a slew of
+# 2.76 ns (run clean-3, route-eco).
+proc drive_loads {driver_pin cell name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set net [get_nets -of_objects [get_pins $driver_pin]]
+  lassign [[[sta::sta_to_db_pin [get_pins $driver_pin]] getInst] getLocation] x y
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  insert_buffer -buffer_cell $cell -net [get_full_name $net] -load_pins $loads \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name ${name} -net_name ${name}_net
+  puts [format "%s: %s hands its %d loads to %s beside it" $::stage_tag $driver_pin [llength $loads] $cell]
+}
+
+proc load_count {driver_pin} {
+  return [llength [get_pins -of_objects [get_nets -of_objects [get_pins $driver_pin]] -filter "direction == input"]]
+}
+
 # DRIVERS
 open_routing
 set before [signatures]
@@ -99,8 +118,11 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       replace_cell $inst $bigger
       puts "$stage_tag: pass $pass, [get_full_name $inst] $master becomes $bigger ($kind)"
     }
-    if {$kind eq "fanout" || $bigger eq ""} {
-      split_loads $name [expr {$kind eq "fanout" ? 6 : 1}] sg13g2_buf_4 route_drv_split_[incr split]
+    set keep [expr {$kind eq "fanout" ? 6 : 1}]
+    if {$kind eq "fanout" || ($bigger eq "" && [load_count $name] > $keep)} {
+      split_loads $name $keep sg13g2_buf_4 route_drv_split_[incr split]
+    } elseif {$bigger eq ""} {
+      drive_loads $name sg13g2_buf_8 route_drv_drive_[incr split]
     }
   }
 }
