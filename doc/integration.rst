@@ -143,8 +143,10 @@ the demosaic and the scaler against these figures.
 The earliest and latest clock pins are the view's ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs for a rising clk, without derates or driver (scalar values in the views). They span
 the SRAM clock pins, which are placed ahead of the registers, as well as the registers. The
-specification's cap of 2.7 ns holds: the project's clock report gives 2.484 ns with the late derate at
-the slow corner, and the register skew is 0.456 ns (run own-3).
+specification's cap of 2.7 ns holds for the latest clk sink: the project's clock report gives
+2.671 ns for the latest sink, a register, with the late derate at the slow corner (run own-5). The
+same report finds the registers spread over 0.685 ns, above the 0.6 ns skew target, because seven
+bank-port address registers on one leaf arrive 0.483 ns after the mean; that miss is open (README).
 
 pclk is asynchronous to clk. Every path between them is bounded by an 8.0 ns maximum delay and passes
 through a two-flop synchronizer or is held stable by a handshake. The pixel latency is exactly 24

@@ -190,38 +190,24 @@ failure lines and the run times.
 Results
 -------
 
-- Nine of the twelve runs pass on the RTL of a00b630. The runs overrun, stream_errors and
-  pixel_reset fail there in their added parts, as listed above, so the bench check fails. Before
-  those parts were added, all twelve runs passed (run bench-s3 of the run table), with the bench
-  check taking 24 s with its build and the runs 14.7 s together. The workload gives
-  pixels_per_clock = 1.0.
-- The coverage, mutant and gatesim figures below predate the added parts. Mutants and gatesim need
-  every run to pass, so they can't be run again until the RTL is mended.
-- Coverage passes the 90% bars (run mut-4):
+- All twelve runs pass on the RTL, in the sign-off run signoff-8 of run clean-3 (bench 16 of 16
+  items), and the workload gives pixels_per_clock = 1.0. On the RTL of a00b630 the runs overrun,
+  stream_errors and pixel_reset fail in their added parts (run bench-t1).
+- Coverage passes the 90% bars (signoff-8):
 
   +----------+-------------------+---------+
   | Measure  | Covered           | Share   |
   +==========+===================+=========+
-  | Lines    | 946 of 963        | 98.2%   |
+  | Lines    | 955 of 970        | 98.5%   |
   +----------+-------------------+---------+
-  | Branches | 343 of 358        | 95.8%   |
+  | Branches | 346 of 360        | 96.1%   |
   +----------+-------------------+---------+
 
-- Mutants (run mut-4, the same draw as run mut-3):
-
-  +-------------------+-------+-------------+-------------+
-  | Draw              | Bar   | mut-3       | mut-4       |
-  +===================+=======+=============+=============+
-  | All modules       | 26/30 | 26 of 30    | 28 of 30    |
-  +-------------------+-------+-------------+-------------+
-  | Control logic     | 14/20 | 19 of 20    | 20 of 20    |
-  +-------------------+-------+-------------+-------------+
-
-  The two survivors are listed below.
-- The bench passes on the synthesized and the placed netlists from three random starts and from all
-  ones (gatesim, run gate-1). Run gate-1 predates the reset trials in pixel_reset, and gatesim has
-  not been run with them. The placed netlist is proved equal to the synthesized one in functional
-  mode (run equiv-1) and matches the RTL (run rtl-2).
+- Mutants (signoff-8): 28 of 30 caught against a bar of 85%, and 20 of 20 of the control logic
+  against 70%. The two survivors are listed below.
+- The bench passes on the synthesized and the routed netlists from three random starts and from all
+  ones (gatesim, 24 of 24 items, signoff-8). The routed netlist is proved equal to the synthesized
+  one, and the synthesized netlist matches the RTL (equiv and rtl, signoff-8).
 - The model's own tests (28) pass, among them the schedule check for SECTIONS 2, 3 and 4 and a
   test that expects Lw = 17 to be reported as a collision.
 - The full-size test passes at SECTIONS = 2: all 4,085,760 pixels of the enhanced frame match the
@@ -230,13 +216,14 @@ Results
 Known weaknesses
 ----------------
 
-Two mutants survive the bench (run mut-4). Both change only the SRAM inputs and the bank read
-registers. The specification's
+Two mutants survive the bench (runs mut-4 and signoff-8, the same two). Both change only the SRAM
+inputs and the bank read registers. The specification's
 rules for them (the upsampler's priority on its own bank, and a stream error keeping the pixel path
 off the banks) are stated at the bank pins, which the bench can't see, because it drives and reads
 the ports alone. The bank ports' own assertions are left out of the mutant runs. We ran all twelve
 runs on a copy with each mutant applied by hand, with those assertions in: all pass and no
-assertion fires. The reasoning below is why no port or register changes.
+assertion fires. That was done with the bench before the trials at the end of an engine run were
+added, and has not been repeated with them. The reasoning below is why no port or register changes.
 
 Mutant 1 (msr_bank_ports, ``upsampler_hit`` true for every bank while the upsampler reads):
 

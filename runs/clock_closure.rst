@@ -406,3 +406,43 @@ stage outside the repository:
   0.296 ns ahead of it.
 
 The third went into flow/msr/clock.tcl (commit 93832a5).
+
+The whole flow then ran from an empty build in a clean clone (run clean-3). On its final base
+database with the sign-off command's parasitics (run own-5, the project's clock report)::
+
+    INFO  clk mean arrival   2.188 ns from the clk pin to the mean register arrival
+    FAIL  clk register band  registers from -0.202 to +0.483 ns of the mean (within 0.25)
+    FAIL  clk skew           register arrivals spread over 0.685 ns, 1.986 to 2.671 (at most 0.6)
+    FAIL  clk spread         SRAM pins and registers spread over 0.798 ns (at most 0.6)
+    PASS  clk insertion      latest clk sink at 2.671 ns from the clk pin, registers up to 2.671 and SRAM clock pins up to 2.010 (at most 2.7)
+
++---------------------------------+---------------------+---------------------+
+| Figure, slow corner             | Release 1.2 (own-3) | clean-3 (own-5)     |
++=================================+=====================+=====================+
+| Latest clk sink, late derate    | 2.732 ns            | 2.671 ns            |
++---------------------------------+---------------------+---------------------+
+| Mean register arrival           | 2.484 ns            | 2.188 ns            |
++---------------------------------+---------------------+---------------------+
+| Registers around the mean       | -0.208 to +0.248 ns | -0.202 to +0.483 ns |
++---------------------------------+---------------------+---------------------+
+| Register skew                   | 0.456 ns            | 0.685 ns            |
++---------------------------------+---------------------+---------------------+
+| All clk sinks                   | 0.572 ns            | 0.798 ns            |
++---------------------------------+---------------------+---------------------+
+| SRAM leads                      | 0.169 to 0.323 ns   | 0.178 to 0.315 ns   |
++---------------------------------+---------------------+---------------------+
+
+The insertion now meets the cap on the latest sink, with 29 ps to spare, and the SRAM leads stay
+inside their window. The register band, the register skew as the report measures it and the spread
+of all clk sinks miss, all at the same seven registers: u_bank_ports.bank_address[10], [13], [35] and
+four more, the only registers more than 0.25 ns after the mean, on one leaf of the bank-port channel
+(2.671 ns). Without them the registers span 0.45 ns. After the delay buffers came out, route-eco
+found 21 gated branches late by more than 0.08 ns and route-trim still 18, and route-retrim's rule for
+a late register leaf (dummy loads off, best buffer size) did not bring this leaf back. At the fast
+corner the band reads -0.105 to +0.305 ns and the rest passes. The sign-off command's own clock
+check passes on the same database (signoff-8: clocks 16 of 16).
+
+The next step follows from this: feed that leaf, and the late branches, from one level higher in
+the tree in the tree stage, or lift the leaf by a scripted ECO on the routed database, then run the
+120 MHz rounds and both sign-off runs again. It did not fit in the time left after clean-3, so the
+miss stands in signoff/pending.
