@@ -124,6 +124,9 @@ left free over the whole block for the SoC's grid and routing.
 Clocks
 ------
 
+The tables of this section give the views of release 1.2 (runs views-6 and views-7). The views of
+release 1.3 pass the same check within 20 ps (run views-10); their figures are not copied here yet.
+
 Insertion is counted from the clk pin to the mean arrival at the block's registers, with the SDC's
 driver on the clock pin and its 5% derates, as the port budgets count it. The SoC balances its clock to
 the demosaic and the scaler against these figures.
@@ -284,9 +287,11 @@ at the typical and fast corners. Static drop is 0.13% (1.39 mV on VDD, 1.50 mV o
 Open items
 ----------
 
-- The kit's extra DRC rules pass on the release 1.2 GDS of both revisions: 862 rules, no marker
-  (runs extra-9 and extra-10, in the rebuild from an empty build, clean-2). The sign-off command
-  does not check inside the kit's SRAMs.
+- The kit's extra DRC rules have no verdict on the release 1.3 GDS of either revision (run
+  extra-11 was stopped); on the release 1.2 GDS of both they passed, 862 rules, no marker (runs
+  extra-9 and extra-10). The sign-off command does not check inside the kit's SRAMs.
+- The project's clock report misses the register band, the register skew and the clk spread on the
+  release 1.3 base (run own-5), at seven bank-port address registers on one leaf.
 - The GDS carries no fill, and neither sign-off run checks density. The kit's density deck on the
   base GDS (run density-1, outside sign-off) misses every global minimum: Activ 28.5% against 35%,
   Metal1 25.1%, Metal2 15.2%, Metal3 18.4%, Metal4 16.5% and Metal5 9.4% against 35%, TopMetal1
