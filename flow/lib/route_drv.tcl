@@ -95,6 +95,11 @@ open_routing
 set before [signatures]
 set cells [masters]
 set split 0
+# A driver whose loads went to a buffer keeps the long wire's sign-off
+# parasitics until the stage routes again, so it reads as a miss in every
+# later pass: it is handed on once only. Before this rule three bank-port nets
+# of run clean-3 took four sg13g2_buf_8 in a row, one a pass.
+set handed {}
 for {set pass 1} {$pass <= 4} {incr pass} {
   set found [violators]
   if {![llength $found]} break
@@ -119,9 +124,15 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       puts "$stage_tag: pass $pass, [get_full_name $inst] $master becomes $bigger ($kind)"
     }
     set keep [expr {$kind eq "fanout" ? 6 : 1}]
-    if {$kind eq "fanout" || ($bigger eq "" && [load_count $name] > $keep)} {
+    if {$kind ne "fanout" && $bigger ne ""} continue
+    if {[dict exists $handed $name]} {
+      puts "$stage_tag: pass $pass, $name handed its loads on in pass [dict get $handed $name], its new wires are not extracted yet"
+      continue
+    }
+    dict set handed $name $pass
+    if {$kind eq "fanout" || [load_count $name] > $keep} {
       split_loads $name $keep sg13g2_buf_4 route_drv_split_[incr split]
-    } elseif {$bigger eq ""} {
+    } else {
       drive_loads $name sg13g2_buf_8 route_drv_drive_[incr split]
     }
   }

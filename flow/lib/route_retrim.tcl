@@ -11,8 +11,11 @@ set stage_tag route_retrim
 # arrival is measured again here. One round brings each SRAM clock pin into
 # its window and each gated branch back within its tolerance, by chains only: no
 # gate is fed one level up here, since that would change the arrivals below
-# the net that it joins once more. Its cells and nets take the round tag 3,
-# apart from those of the earlier trims.
+# the net that it joins once more. A register leaf with a long input wire is
+# the one exception (late leaves, below): it adds one buffer input to a net
+# whose other loads then come a few ps later, which the measured band leaves
+# room for. Its cells and nets take the round tag 3, apart from those of the
+# earlier trims.
 open_stage $out/5_4_1_trim.odb 1
 read_signoff_parasitics $out/5_4_1_trim.odb $out/retrim_parasitics
 timing_summary "measured on 5_4_1_trim.odb"
@@ -49,13 +52,58 @@ proc dummy_loads {net} {
   }
   return $found
 }
+# A late leaf whose input wire from its driver is longer than long_leaf_wire
+# is fed from its driver's input net, one buffer earlier, as the tree stage
+# does for such leaves (flow/msr/clock.tcl, long leaf wires), where that net
+# has room for one more load. The tree stage's rule passed over a leaf whose
+# net also held a dummy load, a buffer with no output: on release 1.3 (run
+# clean-3) clkbuf_leaf_171 took 766 um of wire from a level-7 buffer below
+# the bank block to the bank-port channel, and its registers came 0.483 ns
+# after the mean (own-5), while its neighbour clkbuf_leaf_170, fed one level
+# up by the tree stage, came 0.174 ns after it. Such a leaf keeps its size,
+# since its new input net has no parasitics here to time the sizes on.
+set long_leaf_wire 600.0 ;# um, driver output to leaf input, Manhattan
+set max_fanout 8
+set lifts {}
+proc input_load_count {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  return $loads
+}
+proc lift_target {leaf} {
+  global long_leaf_wire max_fanout
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set input [$leaf findITerm A]
+  set source [$input getNet]
+  set driver_term [$source getFirstOutput]
+  if {$driver_term eq "NULL"} { return "" }
+  set driver [$driver_term getInst]
+  if {![string match "sg13g2_buf_*" [[$driver getMaster] getName]]} { return "" }
+  lassign [$driver_term getAvgXY] found driver_x driver_y
+  lassign [$input getAvgXY] found x y
+  set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+  if {$distance <= $long_leaf_wire} { return "" }
+  set upper [[$driver findITerm A] getNet]
+  if {$upper eq "NULL" || [$upper getSigType] ne "CLOCK"} { return "" }
+  if {[input_load_count $upper] >= $max_fanout} {
+    puts [format "%s: %s keeps its %.0f um input wire, %s is full" $::stage_tag [$leaf getName] $distance [$upper getName]]
+    return ""
+  }
+  return [list $upper $distance $driver]
+}
 foreach pin $registers {
   set late [expr {[pin_arrival $pin] - $mean}]
   if {$late <= $leaf_late} continue
   set net [[sta::sta_to_db_pin $pin] getNet]
   set leaf [[$net getFirstOutput] getInst]
   if {![string match "sg13g2_buf_*" [[$leaf getMaster] getName]]} continue
-  dict set late_leaves [$leaf getName] $leaf
+  if {![dict exists $late_leaves [$leaf getName]] && ![dict exists $lifts [$leaf getName]]} {
+    set target [lift_target $leaf]
+    if {[llength $target]} { dict set lifts [$leaf getName] [list $leaf {*}$target $late] }
+  }
+  if {![dict exists $lifts [$leaf getName]]} { dict set late_leaves [$leaf getName] $leaf }
   foreach inst [concat [dummy_loads $net] [dummy_loads [[$leaf findITerm A] getNet]]] {
     if {[dict exists $dummies [$inst getName]]} continue
     dict set dummies [$inst getName] $inst
@@ -163,6 +211,14 @@ proc latest_below {leaf} {
   }
   return $latest
 }
+dict for {name lift} $lifts {
+  lassign $lift leaf upper distance driver late
+  set input [$leaf findITerm A]
+  $input disconnect
+  $input connect $upper
+  puts [format "%s: %s, registers up to %.3f ns after the mean, fed from %s, one buffer earlier, in place of %.0f um from %s" \
+    $stage_tag $name $late [$upper getName] $distance [$driver getName]]
+}
 set resized 0
 dict for {name leaf} $late_leaves {
   set old [[$leaf getMaster] getName]
@@ -183,7 +239,7 @@ dict for {name leaf} $late_leaves {
   if {$best ne $old} { incr resized }
   puts "$stage_tag: $name latest register at {$tried} ns, takes $best"
 }
-puts "$stage_tag: $changes chain changes, [dict size $dummies] dummy loads removed, $resized late leaves resized"
+puts "$stage_tag: $changes chain changes, [dict size $dummies] dummy loads removed, [dict size $lifts] late leaves fed one buffer earlier, $resized late leaves resized"
 legalize_changed $cells
 global_route -end_incremental -congestion_report_file $reports/congestion_retrim.rpt
 puts "$stage_tag: [unroute_changed $before] nets new or changed"
