@@ -419,7 +419,10 @@ clk sink (run clock-f2).
 A register leaf whose input wire is longer than 600 um is fed from the input of its driver, one
 buffer earlier. Only wires across the bank block are that long: the two north-east bank-port leaves
 fed over about 780 um up the east column arrived up to 0.31 ns after the mean once routed, while the
-estimate had balanced them (runs clock-f1 and tree-try-2).
+estimate had balanced them (runs clock-f1 and tree-try-2). The tree stage's rule takes only a leaf
+whose loads are all registers, so it passes over a leaf whose net also holds one of the tree
+builder's dummy loads (a buffer whose output drives nothing); route-retrim, below, applies the same
+rule to such a leaf once it is measured late.
 
 Each gated branch is then brought within 0.06 ns of the ungated registers' mean by a short delay
 chain at its gate, and a branch that is late is fed one buffer higher up. Each SRAM clock pin gets a
@@ -455,12 +458,17 @@ A chain at the pin takes the table's delays; a pin with no chain there gets one 
 source buffer, where a sg13g2_buf_2 is counted at the 0.17 ns that it took when routed, not at the
 table's 0.105 ns. Gated branches are trimmed once more there by chains alone, with no lift. A register
 leaf whose register comes more than 0.20 ns after the mean loses the tree builder's dummy loads on its
-own net and on the net that feeds it, and takes the buffer size among sg13g2_buf_16, 8, 4 and 2 that
-times its latest register earliest on the same parasitics. A round (route-hold) then repairs setup, by sizing only, hold and design
+own net and on the net that feeds it. If its input wire is longer than 600 um and its driver's input
+net has fewer than 8 loads, it is fed from that net, one buffer earlier, as in the tree stage, and
+keeps its size; otherwise it takes the buffer size among sg13g2_buf_16, 8, 4 and 2 that times its
+latest register earliest on the same parasitics. This is the one lift in that session: it adds one
+buffer input to a net whose other loads come a few ps later. A round (route-hold) then repairs setup, by sizing only, hold and design
 rules on the trimmed clock. The last round (route-drv) reads slew, capacitance and fanout on the
 sign-off command's parasitics of that database and mends each miss at its driver: the driver takes
 the next size of its own function while the wires stay, and a driver with more loads than Liberty
-allows hands the farthest to a sg13g2_buf_4 among them. repair_design is not used there, because it
+allows hands the farthest to a sg13g2_buf_4 among them; a driver of the largest size with a far load
+hands its net to a sg13g2_buf_8 beside it. A driver hands its loads on once only in that session,
+since its old net keeps the long wire's parasitics until the stage routes again. repair_design is not used there, because it
 estimates the wires of every net that it changes, and those estimates read below the extraction. A second trim round in the same session as the first crashed the incremental global
 router (signal 11). The same round, run in a fresh session on the saved round-1 database with the
 same parasitics, completed (run crash-1), so the crash needs the router state that the first round

@@ -445,4 +445,77 @@ check passes on the same database (signoff-8: clocks 16 of 16).
 The next step follows from this: feed that leaf, and the late branches, from one level higher in
 the tree in the tree stage, or lift the leaf by a scripted ECO on the routed database, then run the
 120 MHz rounds and both sign-off runs again. It did not fit in the time left after clean-3, so the
-miss stands in signoff/pending.
+miss stood in signoff/pending for release 1.3.
+
+Attempt 8: the late leaf fed one buffer earlier in route-retrim
+----------------------------------------------------------------
+
+The late registers' clock paths on the release 1.3 base, traced on 6_final.odb of clean-3 with
+sign-off's slow parasitics (run leaf-1, a diagnostic session outside the flow)::
+
+    clkbuf_leaf_171 (sg13g2_buf_8) at (2186, 1329) um, from clkbuf_7_94__f (sg13g2_buf_16) 766 um;
+      5 registers at 2.671 ns: u_bank_ports.bank_address[10], [13], [14], [31], [35]
+    clkbuf_leaf_170 (sg13g2_buf_16) at (2154, 1336) um, from clkbuf_5_23_0 (sg13g2_buf_16) 920 um;
+      8 registers at 2.362 ns
+    clkbuf_leaf_172 (sg13g2_buf_8) at (2188, 860) um, from clkbuf_7_94__f 295 um;
+      2 registers at 2.573 ns: u_bank_ports.bank_address[34], [9]
+
+clkbuf_7_94__f sits below the bank block at y = 563 um and drove three leaves; one of them,
+clkbuf_leaf_171, lay in the north-east bank-port channel 766 um up the east bank column. Its
+neighbour clkbuf_leaf_170 had been fed one buffer earlier by the tree stage's long-leaf rule (log of
+4_cts.odb: "clkbuf_leaf_170_clock_trunk_net_3_regs fed from clknet_5_23_0_clock_trunk_net_3_regs,
+one buffer earlier, in place of 801 um"), and its registers came 0.174 ns after the mean. The rule
+passed over clkbuf_leaf_171 because it takes only leaves whose loads are all registers, and that
+leaf's net held the tree builder's dummy load clkload146 (a sg13g2_buf_8 with no output), which
+route-retrim removed only later. The 766 um branch also loaded clkbuf_7_94__f's net, which made
+clkbuf_leaf_172's two registers late as well.
+
+route-retrim now applies the long-leaf rule to a late leaf (more than 0.20 ns after the mean) whose
+input wire is longer than 600 um: it is fed from its driver's input net, one buffer earlier, where
+that net has fewer than 8 loads (commit 4396186). The tree stage keeps its rule as it was, so that
+every stage before route-retrim, and its databases, stay those of release 1.3. In the rerun from
+route-retrim on the clean-3 build (run retrim-1)::
+
+    route_retrim: clkbuf_leaf_171_clock_trunk_net_3_regs, registers up to 0.486 ns after the mean, fed from clknet_5_23_0_clock_trunk_net_3_regs, one buffer earlier, in place of 771 um from clkbuf_7_94__f_clock_trunk_net_3_regs
+
+On 5_4_trim.odb with the sign-off parasitics that route-hold extracts from it (run lift-1)::
+
+    INFO  clk mean arrival   2.187 ns from the clk pin to the mean register arrival
+    PASS  clk register band  registers from -0.202 to +0.231 ns of the mean (within 0.25)
+    PASS  clk skew           register arrivals spread over 0.432 ns, 1.986 to 2.418 (at most 0.6)
+    PASS  clk spread         SRAM pins and registers spread over 0.544 ns (at most 0.6)
+    PASS  clk insertion      latest clk sink at 2.418 ns from the clk pin, registers up to 2.418 and SRAM clock pins up to 2.013 (at most 2.7)
+
+and on the finished base with the sign-off command's parasitics of the view run (run own-6)::
+
+    PASS  clk register band  registers from -0.201 to +0.231 ns of the mean (within 0.25)
+    PASS  clk skew           register arrivals spread over 0.431 ns, 1.986 to 2.417 (at most 0.6)
+    PASS  clk spread         SRAM pins and registers spread over 0.544 ns (at most 0.6)
+    PASS  clk insertion      latest clk sink at 2.417 ns from the clk pin, registers up to 2.417 and SRAM clock pins up to 2.013 (at most 2.7)
+    clock report: every check passed
+
+The fast corner passes as well: band -0.105 to +0.184 ns, skew 0.289 ns, spread 0.331 ns (own-6).
+The band's margin is 19 ps at the slow corner. Traced again on that database (run leaf-2),
+clkbuf_leaf_171's five registers arrive at 2.377 ns and clkbuf_leaf_172's two at 2.385 ns (from
+2.573 ns, now that clkbuf_7_94__f no longer drives the 766 um branch); the latest registers are
+those of three leaves in the west bank-port channel (clkbuf_leaf_116, 117 and 119, 2.408 to 2.417
+ns), which route-retrim left as they were.
+
++---------------------------------+---------------------+---------------------+
+| Figure, slow corner             | clean-3 (own-5)     | retrim-1 (own-6)    |
++=================================+=====================+=====================+
+| Latest clk sink, late derate    | 2.671 ns            | 2.417 ns            |
++---------------------------------+---------------------+---------------------+
+| Mean register arrival           | 2.188 ns            | 2.187 ns            |
++---------------------------------+---------------------+---------------------+
+| Registers around the mean       | -0.202 to +0.483 ns | -0.201 to +0.231 ns |
++---------------------------------+---------------------+---------------------+
+| Register skew                   | 0.685 ns            | 0.431 ns            |
++---------------------------------+---------------------+---------------------+
+| All clk sinks                   | 0.798 ns            | 0.544 ns            |
++---------------------------------+---------------------+---------------------+
+| SRAM leads                      | 0.178 to 0.315 ns   | 0.173 to 0.313 ns   |
++---------------------------------+---------------------+---------------------+
+
+The tree stage's rule still passes over a long leaf with a dummy load; fixing it there would rebuild
+every stage from the tree on, and route-retrim now catches such a leaf on measured arrivals.
