@@ -86,6 +86,36 @@ proc drive_loads {driver_pin cell name} {
   puts [format "%s: %s hands its %d loads to %s beside it" $::stage_tag $driver_pin [llength $loads] $cell]
 }
 
+# SRAM INPUT MARGIN
+# Every stage on the routed database routes the nets that end at an SRAM pin
+# afresh (the router can't read their old wires, reroute.tcl), so their
+# parasitics change after this stage has measured them. In release 1.4's
+# first run (clean-4) the wire on bank 3's A_WEN grew from 0.227 to 0.275 pF in
+# this stage's own routing, and the pin's slew from 0.559 ns to 0.685 ns
+# against the SRAM's 0.5952 ns, which failed sign-off's electrical check.
+# An SRAM input whose slew exceeds sram_slew_share of that limit on the
+# measured parasitics therefore has its driver sized up as well.
+set sram_slew_limit 0.5952 ;# ns, every input of the kit's SRAMs at the slow corner
+set sram_slew_share 0.8
+proc sram_margin_pins {} {
+  global macro_names sram_slew_limit sram_slew_share
+  set result {}
+  foreach name $macro_names {
+    foreach cell [get_cells -filter "ref_name == $name" *] {
+      foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[string match "*_CLK" [get_name $pin]]} continue
+        set slew 0.0
+        foreach edge {slew_max_rise slew_max_fall} {
+          set value [get_property $pin $edge]
+          if {$value ne "" && $value > $slew} { set slew $value }
+        }
+        if {$slew > $sram_slew_share * $sram_slew_limit} { lappend result [list margin [get_full_name $pin]] }
+      }
+    }
+  }
+  return $result
+}
+
 proc load_count {driver_pin} {
   return [llength [get_pins -of_objects [get_nets -of_objects [get_pins $driver_pin]] -filter "direction == input"]]
 }
@@ -101,7 +131,7 @@ set split 0
 # of run clean-3 took four sg13g2_buf_8 in a row, one a pass.
 set handed {}
 for {set pass 1} {$pass <= 4} {incr pass} {
-  set found [violators]
+  set found [concat [violators] [sram_margin_pins]]
   if {![llength $found]} break
   set drivers {}
   foreach violator $found {
@@ -112,7 +142,9 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       set driver [net_driver $pin]
     }
     if {$driver eq ""} continue
-    dict set drivers [get_full_name $driver] [list $kind $driver]
+    set name [get_full_name $driver]
+    if {$kind eq "margin" && [dict exists $drivers $name]} continue
+    dict set drivers $name [list $kind $driver]
   }
   dict for {name entry} $drivers {
     lassign $entry kind driver
@@ -124,7 +156,11 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       puts "$stage_tag: pass $pass, [get_full_name $inst] $master becomes $bigger ($kind)"
     }
     set keep [expr {$kind eq "fanout" ? 6 : 1}]
-    if {$kind ne "fanout" && $bigger ne ""} continue
+    if {$kind eq "margin" && $bigger eq ""} {
+      puts "$stage_tag: pass $pass, [get_full_name $inst] $master drives an SRAM input near its limit and has no larger size"
+      continue
+    }
+    if {$kind eq "margin" || ($kind ne "fanout" && $bigger ne "")} continue
     if {[dict exists $handed $name]} {
       puts "$stage_tag: pass $pass, $name handed its loads on in pass [dict get $handed $name], its new wires are not extracted yet"
       continue
@@ -137,7 +173,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     }
   }
 }
-timing_summary "after the driver repair, [llength [violators]] misses left"
+timing_summary "after the driver repair, [llength [violators]] misses and [llength [sram_margin_pins]] SRAM inputs above [expr {$sram_slew_share * $sram_slew_limit}] ns left"
 
 # SETUP
 # The repair in route-hold buffered the 10 loads of a section's y register
