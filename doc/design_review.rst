@@ -31,10 +31,11 @@ floorplan.
      - high
      - SRAM pins 0.25 to 0.30 ns early, every register within 0.25 ns of the mean, trimmed again on
        the routed database from extracted parasitics.
-     - Clock report on every routed run; route_eco.rst and clock_closure.rst. In release 1.2 every
-       target passes at both corners: spread of all clk sinks 0.572 ns, registers -0.208 to +0.248 ns
-       around the mean, the nine SRAM leads 0.169 to 0.323 ns at the slow corner (run own-3), and
-       sign-off's port skew is 0.127 ns (run signoff-6)
+     - Clock report on every routed run; route_eco.rst and clock_closure.rst. In release 1.4 every
+       target passes at both corners: spread of all clk sinks 0.544 ns, registers -0.203 to +0.228 ns
+       around the mean, the nine SRAM leads 0.175 to 0.315 ns at the slow corner (run own-7), and
+       sign-off's port skew is 0.131 ns (run signoff-10). Release 1.3 missed the band, skew and
+       spread at one late leaf (run own-5, clock_closure.rst attempt 8)
    * - 3
      - The recursion loop has about 13.8 ns of logic in two stages at 8.333 ns, not 15.5, so a 7.75 ns
        split misses by 0.88 ns.

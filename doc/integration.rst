@@ -4,9 +4,9 @@ Integration notes
 ``msr`` is placed in the pixel path between the demosaic and the scaler as one hard block of
 2,612.0 by 1,632.5 um. It takes the video stream on its west edge and sends it on from its east edge,
 with APB, clocks, resets and test pins on the south edge. These notes give what the SoC has to provide
-and what it gets. Figures come from run views-6 (``make handoff`` and ``make check-views`` on the
-routed 115.2 MHz database of release 1.2, output in ``build/msr/views``) unless another run is named.
-Run signoff-6 is the whole sign-off run of the same database, with the verdict SIGNOFF PASS. The open
+and what it gets. Figures come from run views-12 (``make handoff`` and ``make check-views`` on the
+routed 115.2 MHz database of release 1.4, output in ``build/msr/views``) unless another run is named.
+Run signoff-10 is the whole sign-off run of the same database, with the verdict SIGNOFF PASS. The open
 items are listed at the end.
 
 Views
@@ -51,8 +51,8 @@ and ``ihp-sg13g2.min.magic.rules``). Sign-off does not use them, so the views do
 
 The timing views are written with the same cell Liberty as sign-off, which is the flow platform's
 revision 0.1.3 of the kit's library. The SRAM views are the kit's. Timed this way, the view sessions
-give exactly the slacks of run signoff-6 (setup +0.735, +3.025 and +3.534 ns, hold +0.176, +0.130
-and +0.076 ns at the slow, typical and fast corners).
+give exactly the slacks of run signoff-10 (setup +0.954, +3.022 and +3.493 ns, hold +0.247, +0.145
+and +0.080 ns at the slow, typical and fast corners).
 
 The SDC files are written from the session, so the mean-arrival reference of every port budget is
 resolved to a register clock pin (``-reference_pin``), and they need nothing but an SDC reader.
@@ -124,32 +124,30 @@ left free over the whole block for the SoC's grid and routing.
 Clocks
 ------
 
-The tables of this section give the views of release 1.2 (runs views-6 and views-7). The views of
-release 1.3 pass the same check within 20 ps (run views-10); their figures are not copied here yet.
-
 Insertion is counted from the clk pin to the mean arrival at the block's registers, with the SDC's
 driver on the clock pin and its 5% derates, as the port budgets count it. The SoC balances its clock to
 the demosaic and the scaler against these figures.
 
 +---------+-------------------+----------------------+----------------------+-------------------+
 | Corner  | clk insertion     | clk insertion,       | Earliest and latest  | pclk insertion    |
-|         | (mean)            | signoff-6            | clock pin in the     | (mean)            |
+|         | (mean)            | signoff-10           | clock pin in the     | (mean)            |
 |         |                   |                      | view                 |                   |
 +=========+===================+======================+======================+===================+
-| slow    | 2.340 ns          | 2.340 ns             | 1.983 to 2.523 ns    | 0.642 ns          |
+| slow    | 2.060 ns          | 2.060 ns             | 1.711 to 2.223 ns    | 0.620 ns          |
 +---------+-------------------+----------------------+----------------------+-------------------+
-| typical | 1.522 ns          | 1.522 ns             | 1.284 to 1.667 ns    | 0.409 ns          |
+| typical | 1.340 ns          | 1.340 ns             | 1.111 to 1.509 ns    | 0.402 ns          |
 +---------+-------------------+----------------------+----------------------+-------------------+
-| fast    | 1.071 ns          | 1.071 ns             | 0.908 to 1.216 ns    | 0.275 ns          |
+| fast    | 0.941 ns          | 0.941 ns             | 0.786 to 1.112 ns    | 0.277 ns          |
 +---------+-------------------+----------------------+----------------------+-------------------+
 
 The earliest and latest clock pins are the view's ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs for a rising clk, without derates or driver (scalar values in the views). They span
 the SRAM clock pins, which are placed ahead of the registers, as well as the registers. The
 specification's cap of 2.7 ns holds for the latest clk sink: the project's clock report gives
-2.671 ns for the latest sink, a register, with the late derate at the slow corner (run own-5). The
-same report finds the registers spread over 0.685 ns, above the 0.6 ns skew target, because seven
-bank-port address registers on one leaf arrive 0.483 ns after the mean; that miss is open (README).
+2.417 ns for the latest sink, a register, with the late derate at the slow corner (run own-7). The
+same report finds the registers within -0.203 to +0.228 ns of their mean and spread over 0.431 ns,
+and all clk sinks, the SRAM clock pins among them, over 0.544 ns, against the specification's 0.6 ns
+skew.
 
 pclk is asynchronous to clk. Every path between them is bounded by an 8.0 ns maximum delay and passes
 through a two-flop synchronizer or is held stable by a handshake. The pixel latency is exactly 24
@@ -163,9 +161,9 @@ Every data port is registered at the pins. Delays count from the mean clock arri
 registers, so the reference moves with the insertion above at each corner. An input delay of 3.3 ns
 means that the data reaches the pin at most 3.3 ns after the clock edge reaches that mean arrival.
 The written SDC names the register whose arrival is nearest the mean at the typical corner as the
-reference pin (``u_upsampler.ahead[45]_reg/CLK`` for clk and
-``u_status_cdc.snapshot[43]_reg/CLK`` for pclk in views-6; the 120 MHz views name
-``u_histogram.g_bin[19].count[11]_reg/CLK`` for clk, run views-7).
+reference pin (``u_bank_ports.bank_address[25]_reg/CLK`` for clk and
+``u_status_cdc.snapshot[48]_reg/CLK`` for pclk in views-12; the 120 MHz views name
+``u_restore.stretch[47]_reg/CLK`` for clk, run views-12).
 
 +-----------------------------------------+-------+-------------------+-------------------+
 | Ports                                   | Clock | Input delay,      | Output delay,     |
@@ -207,9 +205,9 @@ TopMetal2 straps at that pitch or closer and connect at every crossing, or the b
 holds.
 
 The specification's limit of 3% per rail covers the whole chip, and the drops of the levels add. The
-block takes 0.12% (1.33 mV of 1.20 V on VDD and 1.44 mV on VSS, at the typical corner and 47.1 mW,
-run signoff-6) from the crossings to its cells. The SoC's drop from the pads to the crossings must
-therefore stay within the remaining 2.88% (34.5 mV).
+block takes 0.11% (1.27 mV of 1.20 V on VDD and 1.36 mV on VSS, at the typical corner and 46.7 mW,
+run signoff-10) from the crossings to its cells. The SoC's drop from the pads to the crossings must
+therefore stay within the remaining 2.89% (34.6 mV).
 
 Resets
 ------
@@ -264,34 +262,33 @@ parasitics (``make eco120-views`` runs both)::
       VIEW_SIGNOFF=signoff/msr_eco120.toml VIEW_SIGNOFF_ARGS="-D database=build/msr_eco120/6_final"
 
 Its pins, supply straps, scan chains, resets and port budgets are those above: the ECO keeps the
-ports, pins, outline, logic and clock topology (sign-off's frozen check, run eco120-so-3); 87 of the
-base's 58,533 instances are added, resized or moved (run eco-check-4). Its clock figures and slacks
-differ a little (run views-7, on the signoff configuration of the ECO):
+ports, pins, outline, logic and clock topology (sign-off's frozen check, run eco120-so-6); 125 of the
+base's 58,519 instances are added (run own-eco-7). Its clock figures and slacks
+differ a little (run views-12, on the signoff configuration of the ECO):
 
 +---------+-------------------+------------------+------------------+-------------------+
 | Corner  | clk insertion     | Setup at         | Hold             | pclk insertion    |
 |         | (mean)            | 8.333 ns         |                  | (mean)            |
 +=========+===================+==================+==================+===================+
-| slow    | 2.340 ns          | +0.452 ns        | +0.182 ns        | 0.642 ns          |
+| slow    | 2.060 ns          | +0.607 ns        | +0.268 ns        | 0.620 ns          |
 +---------+-------------------+------------------+------------------+-------------------+
-| typical | 1.522 ns          | +2.677 ns        | +0.134 ns        | 0.409 ns          |
+| typical | 1.340 ns          | +2.675 ns        | +0.172 ns        | 0.402 ns          |
 +---------+-------------------+------------------+------------------+-------------------+
-| fast    | 1.071 ns          | +3.187 ns        | +0.076 ns        | 0.275 ns          |
+| fast    | 0.941 ns          | +3.146 ns        | +0.093 ns        | 0.277 ns          |
 +---------+-------------------+------------------+------------------+-------------------+
 
 Each Liberty view of the ECO matches flat timing within the 20 ps tolerance (``make eco120-views``,
-run views-7): worst -18.8 ps input setup and +19.9 ps input hold at the slow corner, and under 11 ps
-at the typical and fast corners. Static drop is 0.13% (1.39 mV on VDD, 1.50 mV on VSS) and power
-48.9 mW on the workload at 8.333 ns (run eco120-so-3).
+run views-12): worst -18.9 ps input setup and +19.9 ps input hold at the slow corner, and under 11 ps
+at the typical and fast corners. Static drop is 0.12% (1.32 mV on VDD, 1.42 mV on VSS) and power
+48.6 mW on the workload at 8.333 ns (run eco120-so-6).
 
 Open items
 ----------
 
-- The kit's extra DRC rules have no verdict on the release 1.3 GDS of either revision (run
-  extra-11 was stopped); on the release 1.2 GDS of both they passed, 862 rules, no marker (runs
-  extra-9 and extra-10). The sign-off command does not check inside the kit's SRAMs.
-- The project's clock report misses the register band, the register skew and the clk spread on the
-  release 1.3 base (run own-5), at seven bank-port address registers on one leaf.
+- The kit's extra DRC rules have no verdict on the release 1.4 GDS of either revision: their runs
+  take about four hours and were stopped in clean-4b (extra-14). On the base GDS of commit 4396186,
+  the same layout before route-drv sized nine drivers of SRAM inputs up, they passed, 862 rules, no
+  marker (extra-12). The sign-off command does not check inside the kit's SRAMs.
 - The GDS carries no fill, and neither sign-off run checks density. The kit's density deck on the
   base GDS (run density-1, outside sign-off) misses every global minimum: Activ 28.5% against 35%,
   Metal1 25.1%, Metal2 15.2%, Metal3 18.4%, Metal4 16.5% and Metal5 9.4% against 35%, TopMetal1
@@ -299,8 +296,9 @@ Open items
   GatPoly (18.8%) and every maximum pass. Fill over the block, by a fill stage of the block or by
   the SoC's fill with the block's area open to it, is still to be done; its added capacitance is
   not in the views' parasitics.
-- The project's clock report passes every target on both revisions (runs own-3 and own-eco-3), with
-  2 ps of margin on the slow corner's register band and 19 ps on bank 5's SRAM lead.
+- The project's clock report passes every target on both revisions (runs own-7 and own-eco-7), with
+  22 ps of margin on the slow corner's register band (+0.228 ns against 0.25) and 25 ps on the
+  nearest SRAM lead (0.175 ns against 0.15).
 - The Liberty views hold no shift-mode arcs.
 - The input arcs ignore the driver's slew, and at the slow corner their hold figure is 0.1 ps inside
   the 20 ps tolerance.

@@ -468,7 +468,11 @@ sign-off command's parasitics of that database and mends each miss at its driver
 the next size of its own function while the wires stay, and a driver with more loads than Liberty
 allows hands the farthest to a sg13g2_buf_4 among them; a driver of the largest size with a far load
 hands its net to a sg13g2_buf_8 beside it. A driver hands its loads on once only in that session,
-since its old net keeps the long wire's parasitics until the stage routes again. repair_design is not used there, because it
+since its old net keeps the long wire's parasitics until the stage routes again. The stage's own
+routing lays the nets that end at SRAM pins afresh (the router can't read their old wires), so their
+parasitics move after the measurement: bank 3's A_WEN wire grew from 0.227 to 0.275 pF there and its
+slew passed the SRAM's 0.5952 ns (run signoff-9). The driver of any SRAM input above 0.8 of that
+limit is therefore sized up as well. repair_design is not used there, because it
 estimates the wires of every net that it changes, and those estimates read below the extraction. A second trim round in the same session as the first crashed the incremental global
 router (signal 11). The same round, run in a fresh session on the saved round-1 database with the
 same parasitics, completed (run crash-1), so the crash needs the router state that the first round

@@ -517,5 +517,10 @@ ns), which route-retrim left as they were.
 | SRAM leads                      | 0.178 to 0.315 ns   | 0.173 to 0.313 ns   |
 +---------------------------------+---------------------+---------------------+
 
+The release run clean-4b, whose route-drv then sized nine drivers of SRAM inputs up, gave the same
+clock on sign-off's own parasitics (own-7): slow band -0.203 to +0.228 ns, register skew 0.431 ns,
+spread 0.544 ns, latest sink 2.417 ns, every item passing at both corners, and the same on the 120
+MHz database (own-eco-7).
+
 The tree stage's rule still passes over a long leaf with a dummy load; fixing it there would rebuild
 every stage from the tree on, and route-retrim now catches such a leaf on measured arrivals.

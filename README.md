@@ -8,74 +8,77 @@ block `msr` is one flat level in IHP SG13G2 with nine SRAMs, in two revisions: t
 115.2 MHz pixel clock (8.680 ns) and a 120.0 MHz revision (8.333 ns) made by timing ECO on the base's
 routed database.
 
-## Release 1.3
+## Release 1.4
 
-**Release 1.3 is not signed off.** It mends three pixel-side faults of the RTL, judges the clock
-insertion cap on the latest clk sink, and signs off each 120 MHz ECO round on its own. Both
-revisions were laid out again from an empty build in a clean clone (run clean-3). The insertion cap
-now holds on the latest sink, but the project's clock report misses the register band, the register
-skew and the spread of all clk sinks at seven bank-port registers, and the kit's extra DRC rules have
-not run on the new GDS. Both stand in `signoff/pending`, and the section below gives the state of
-each part.
+**Release 1.4 is not yet signed off by one whole run of `make signoff`.** Both revisions give
+SIGNOFF PASS from the sign-off command (base signoff-10, 120 MHz eco120-so-6, and round 1's database
+eco-r1-so-2 with equiv and frozen), the project's clock report passes at both corners on both
+revisions (own-7, own-eco-7), and the tests and views pass (tests-5, views-12). The kit's extra DRC
+rules, which `make signoff` also runs, have no verdict on this release's GDS; that item stands in
+`signoff/pending`.
 
-The RTL mends (commit 15cc362, RTL frozen there):
+Release 1.4 mends the clock tree of release 1.3, whose layout missed the project's clock report at
+seven bank-port registers. A register leaf of the north-east bank-port channel hung 766 um above its
+driver below the bank block, and its registers came 0.483 ns after the mean. The tree stage's rule
+for such leaves passed over it, because its net also held one of the tree builder's dummy loads.
+route-retrim now feeds a late leaf whose input wire is longer than 600 um from its driver's input
+net, one buffer earlier (commit 4396186; runs/clock_closure.rst, attempt 8). route-drv hands a
+driver's loads on once only, which leaves one sg13g2_buf_8 on each of the three bank-port nets that
+had four, and sizes up the driver of any SRAM input above 0.8 of the SRAM's slew limit, since the
+stage's own routing lays the SRAM nets afresh after it has measured them (commit e05c482: without it
+bank 3's A_WEN came out at 0.685 ns against 0.5952 ns and the base failed sign-off's electrical
+check, run signoff-9). Every stage before route-retrim has the same inputs as in release 1.3, and
+the RTL is frozen at commit 15cc362 with the three pixel-side mends of release 1.3:
 
-- A tuser in the clock of the engine's done pulse or in the two clocks after it is now an overrun. The
+- A tuser in the clock of the engine's done pulse or in the two clocks after it is an overrun. The
   upsampler fetches the first line's window columns on that pulse, and a tuser that early had its
   line 0 enhanced with the previous frame's last nodes.
-- A done pulse in the clock after a stream error or an overrun no longer sets SURR_VALID, so the first
+- A done pulse in the clock after a stream error or an overrun does not set SURR_VALID, so the first
   two good frames after the error are passed through.
 - The reload request after rst_n crosses from a flop that rst_n clears. BUSY reads 0 and a COMMIT is
   taken while rst_n alone is held low, and that commit serves as the reload.
 
 The bench's overrun, stream_errors and pixel_reset runs end with the trials that show each fault.
 They fail on the RTL before the mends and pass on it after (runs bench-t1 and bench-t2,
-runs/bench_trials.rst). The specification and the interface notes state the overrun threshold, the
-reload timing and the bounds that verification needs.
+runs/bench_trials.rst).
 
-Run clean-3 is `make -j 4 signoff SIGNOFF_CORES=4 SIGNOFF_ARGS=--record` in a clean clone with an
-empty build, started at commit 595c6e7 and fast-forwarded to 3c74b19 (the route-drv change) before
-that stage began. No stage that had run has an input that the fast-forward changed. The flow took
-about 2 h 25 min to the base GDS. These parts were run and gave:
+Run clean-4 is `make -k -j 4 signoff SIGNOFF_CORES=4 SIGNOFF_ARGS=--record` in a clean clone with
+an empty build at commit 4396186. It reached the base GDS in 2 h 40 min with every database equal,
+byte for byte, to that of the rerun retrim-1, and its base sign-off failed on one SRAM pin's slew
+(signoff-9), so it was stopped by hand. Run clean-4b is the same command in the same clone at commit
+e05c482, which changed route-drv alone: it ran route-drv again from the unchanged earlier stages and
+every part after it. These parts gave:
 
 | Part | Result |
 |---|---|
-| base | `signoff run signoff/msr.toml`: SIGNOFF PASS, 28 checks (signoff-8); own checks: floorplan check and slack at 8.333 ns pass, clock report fails (own-5, below) |
-| eco120 | `signoff run signoff/msr_eco120.toml` on the 120 MHz database (round 2 finished): SIGNOFF PASS, 29 checks (eco120-so-5); ECO rules pass (eco-check-6); clock report fails as on the base (own-eco-5) |
-| eco120_round1 | the same configuration on round 1's finished database: SIGNOFF PASS, 30 checks, equiv and frozen among them (eco-r1-so-1) |
-| tests | four-state on the RTL and the netlist, scan shift through 8 chains, full-size frames: pass (tests-4) |
-| views | views of both revisions within 20 ps of flat timing, worst -18.9 and +19.8 ps, 24 of 24 items (views-10) |
-| extra, eco120_extra | the kit's extra DRC rules: stopped on the base GDS (extra-11), not started on the 120 MHz GDS |
+| base | `signoff run signoff/msr.toml`: SIGNOFF PASS, 28 checks (signoff-10); own checks: floorplan check, clock report at both corners and slack at 8.333 ns pass (own-7) |
+| eco120 | `signoff run signoff/msr_eco120.toml` on the 120 MHz database (round 2 finished): SIGNOFF PASS, 29 checks (eco120-so-6); ECO rules and clock report pass (own-eco-7). The part's first run was killed by the kernel's out-of-memory killer (exit 137) and was run again alone by `make signoff-eco120` in the same clone |
+| eco120_round1 | the same configuration on round 1's finished database: SIGNOFF PASS, 30 checks, equiv and frozen among them (eco-r1-so-2) |
+| tests | four-state on the RTL and the netlist, scan shift through 8 chains, full-size frames: pass (tests-5) |
+| views | views of both revisions within 20 ps of flat timing, worst -18.9 and +19.9 ps, 24 of 24 items (views-12) |
+| extra, eco120_extra | the kit's extra DRC rules: stopped about 30 minutes after their start to free memory (extra-14); no verdict on the release 1.4 GDS |
 
-The extra DRC run was stopped by hand, which ended that `make` with the base and tests parts done;
-the eco120, eco120_round1 and views parts were then run in the same clone by `make signoff-eco120
-signoff-eco120-round1` and `make signoff-views`, from the stages that the first command had built.
+The extra DRC rules take about four hours on each GDS. On the GDS of commit 4396186 (run retrim-1,
+the same layout before route-drv sized nine drivers of SRAM inputs up) the base's passed: drc PASS,
+862 rules, no marker (extra-12); the 120 MHz one (extra-13) was still running when this release was
+landed. So `make signoff` has not yet run whole, in one command, in a clean clone: the flow, the
+sign-off runs and the own checks have, across clean-4 and clean-4b, and the extra DRC verdicts on
+the release's own GDS are the open item.
 
-Open in release 1.3 (`signoff/pending`):
+No ECO script or metal patch of an earlier release lost its use in this layout: the post-route
+stages and both 120 MHz rounds run unchanged on it, so none is kept outside the build.
 
-- `clock_report`: at the slow corner the registers lie -0.202 to +0.483 ns around their mean, their
-  arrivals spread over 0.685 ns against the specification's 0.6 ns skew, and all clk sinks over
-  0.798 ns, all from seven `u_bank_ports.bank_address` registers on one leaf at 2.671 ns (own-5,
-  runs/clock_closure.rst, attempt 7). The sign-off command's own clock checks pass on both
-  revisions. The fix is a tree-stage or ECO lift of that leaf, then the ECO and both sign-off runs
-  again.
-- `extra_drc`: the kit's extra DRC rules have no verdict on either release 1.3 GDS (about three and a
-  half hours each: `make signoff-extra`, `make signoff-eco120-extra`).
+Earlier releases are recorded in runs/runs.rst: release 1.3 (databases from commit 3c74b19, run
+clean-3, not signed off: the clock report's band, skew and spread), release 1.2 (f63fd9b, run
+clean-2), release 1.1 (bc62035) and release 1.0 (7ea37ab). The stricter antenna probe (`make
+strict-antenna`) and the density probe ran on the release 1.2 GDS only (runs antenna-1, antenna-2
+and density-1). The block's GDS carries no fill, and neither sign-off run checks density; on release
+1.2 the kit's density deck found every global minimum missed (density-1), and a fill stage of the
+block, or the SoC's fill over it, is still to be done (doc/integration.rst).
 
-No ECO script or metal patch of release 1.2 lost its use in the new layout: the post-route stages
-and both 120 MHz rounds run unchanged on it, so none is kept outside the build.
+![Routed msr, release 1.4, run picture-5](runs/final.png)
 
-Earlier releases are recorded in runs/runs.rst: release 1.2 (databases from commit f63fd9b, run
-clean-2, both revisions signed off with every part of `make signoff` passing, the clock report
-judging the mean register arrival), release 1.1 (bc62035) and release 1.0 (7ea37ab). The stricter
-antenna probe (`make strict-antenna`) and the density probe ran on the release 1.2 GDS only (runs
-antenna-1, antenna-2 and density-1). The block's GDS carries no fill, and neither sign-off run checks
-density; on release 1.2 the kit's density deck found every global minimum missed (density-1), and a
-fill stage of the block, or the SoC's fill over it, is still to be done (doc/integration.rst).
-
-![Routed msr, release 1.3, run picture-4](runs/final.png)
-
-The picture shows the routed base database of release 1.3 (run picture-4, in clean-3) over a dimmed supply grid:
+The picture shows the routed base database of release 1.4 (run picture-5, in clean-4b) over a dimmed supply grid:
 the eight 512x64 node banks (grey) in two columns of four at the core's west and east edges, each pair
 of bank rows facing a channel with the bank ports' registers and hold buffers (olive and orange), and
 the column-sum SRAM below the west column. The spine between the columns holds the surround engine
@@ -85,32 +88,32 @@ decimator (cyan), restore (brown) and statistics (navy). Clock tree cells are bl
 
 ## Targets and results
 
-Figures of the base come from the sign-off run signoff-8 and the own checks own-5, and of the 120 MHz
-revision from eco120-so-5 and own-eco-5, all in run clean-3, unless another run is named. Slack is the
-worst over both modes.
+Figures of the base come from the sign-off run signoff-10 and the own checks own-7, and of the 120
+MHz revision from eco120-so-6 and own-eco-7, all in run clean-4b, unless another run is named. Slack
+is the worst over both modes.
 
 | Target | Specification | Base, 8.680 ns | 120 MHz revision, 8.333 ns |
 |---|---|---|---|
-| Pixel clock, slow corner with OCV | 8.680 ns and, after ECO, 8.333 ns | setup +0.954 ns (func) and +6.180 ns (shift), TNS 0 | setup +0.610 ns (func), TNS 0; goal period_ns 8.333 met |
-| Hold at slow, typical, fast | no negative slack | +0.254, +0.145, +0.075 ns | +0.280, +0.177, +0.093 ns |
+| Pixel clock, slow corner with OCV | 8.680 ns and, after ECO, 8.333 ns | setup +0.954 ns (func) and +6.180 ns (shift), TNS 0 | setup +0.607 ns (func), TNS 0; goal period_ns 8.333 met |
+| Hold at slow, typical, fast | no negative slack | +0.247, +0.145, +0.080 ns | +0.268, +0.172, +0.093 ns |
 | APB clock | 20 ns, asynchronous | passes | passes |
-| Scan shift | 40 ns, 8 chains | shift mode passes; own shift simulation passes (chains of 887 and 888 flops, 330 on pclk; run tests-4) | passes |
+| Scan shift | 40 ns, 8 chains | shift mode passes; own shift simulation passes (chains of 887 and 888 flops, 330 on pclk; run tests-5) | passes |
 | Latency | at most 28 clocks, fixed | 24 clocks for every beat (bench) | the same netlist logic (equiv, frozen logic) |
 | Throughput | one pixel per clock | pixels_per_clock = 1.0 | 1.0 |
-| Outline | 1.6:1 at 52% utilization | 2,612.3 x 1,632.7 um (4,265,130 um2, 1.600:1), 51.5% placed (own-5) | the same die |
-| Pins and layers | video west and east, APB and test south, clk south-west; signals Metal1 to Metal5 | floorplan check passes (own-5); routing check passes | pins, pin order and outline frozen |
-| Clock insertion | at most 2.7 ns, every clk sink, slow corner with the late derate | latest clk sink 2.671 ns, a register (own-5); mean register arrival 2.188 ns | latest clk sink 2.671 ns (own-eco-5) |
-| Clock skew | at most 0.6 ns | **missed by the project's clock report**: register arrivals over 0.685 ns, all clk sinks over 0.798 ns, at seven bank-port registers (own-5, in `signoff/pending`); the sign-off command's clock checks pass, port skew 0.131 ns | the same miss as the base (own-eco-5); sign-off clock checks pass |
-| Register band | registers within 0.25 ns of the mean (the specification's port budgets) | **missed**: -0.202 to +0.483 ns at the slow corner, -0.105 to +0.305 ns at the fast (own-5) | the same miss, -0.202 to +0.483 ns (own-eco-5) |
-| SRAM clock offset | 0.15 to 0.35 ns (slow) and 0.06 to 0.35 ns (fast) ahead of the mean | nine of nine inside at the slow corner, 0.178 to 0.315 ns (own-5) | nine of nine inside at the slow corner (own-eco-5) |
-| Electrical | Liberty's slew, capacitance and fanout | 0 misses in both modes at every corner (19 of 19 items) | 0 misses (19 of 19) |
-| DRC and LVS | no marker, every pin on its net | DRC 0 markers with the main rules (the extra rules not run, `signoff/pending`); LVS passes | DRC 0 markers with the main rules (extra rules not run); LVS passes |
+| Outline | 1.6:1 at 52% utilization | 2,612.3 x 1,632.7 um (4,265,130 um2, 1.600:1), 51.5% placed (own-7) | the same die |
+| Pins and layers | video west and east, APB and test south, clk south-west; signals Metal1 to Metal5 | floorplan check passes (own-7); routing check passes | pins, pin order and outline frozen |
+| Clock insertion | at most 2.7 ns, every clk sink, slow corner with the late derate | latest clk sink 2.417 ns, a register (own-7); mean register arrival 2.189 ns | latest clk sink 2.417 ns (own-eco-7) |
+| Clock skew | at most 0.6 ns | register arrivals over 0.431 ns, all clk sinks (SRAM clock pins among them) over 0.544 ns (own-7); the sign-off command's clock checks pass, port skew 0.131 ns (clk) and 0.134 ns (pclk) | register arrivals over 0.432 ns, all clk sinks over 0.544 ns (own-eco-7); sign-off clock checks pass, port skew 0.131 ns |
+| Register band | registers within 0.25 ns of the mean (the specification's port budgets) | -0.203 to +0.228 ns at the slow corner, -0.106 to +0.197 ns at the fast (own-7) | -0.203 to +0.229 ns at the slow corner, -0.106 to +0.197 ns at the fast (own-eco-7) |
+| SRAM clock offset | 0.15 to 0.35 ns (slow) and 0.06 to 0.35 ns (fast) ahead of the mean | nine of nine inside at both corners, 0.175 to 0.315 ns at the slow (own-7) | nine of nine inside at both corners, 0.175 to 0.315 ns at the slow (own-eco-7) |
+| Electrical | Liberty's slew, capacitance and fanout | 0 misses in both modes at every corner (19 of 19 items); worst slew bank 3's A_WEN, 0.502 ns against 0.5952 | 0 misses (19 of 19); bank 3's A_WEN 0.483 ns |
+| DRC and LVS | no marker, every pin on its net | DRC 0 markers with the main rules (the extra rules without a verdict, `signoff/pending`); LVS passes | DRC 0 markers with the main rules (extra rules without a verdict); LVS passes |
 | Static IR drop | at most 3% per rail | 0.11% (1.27 mV on VDD, 1.36 mV on VSS) | 0.12% (1.32 mV on VDD, 1.42 mV on VSS) |
-| Power | workload at the signed-off period | 46.8 mW | 48.7 mW |
-| ECO size | at most 4% of the instances changed or moved, no flop added, clock topology kept | - | 171 of 58,561 (0.29%): 140 added, 31 moved; 0 registers added, clock topology unchanged (eco-check-6) |
-| ECO rounds | each proved equivalent to the frozen netlist and signed off at 120 MHz | - | round 1: SIGNOFF PASS, 30 checks, setup +0.607 ns, hold +0.081 ns (eco-r1-so-1); round 2, the final database: SIGNOFF PASS, 29 checks (eco120-so-5); equiv and frozen pass in both |
+| Power | workload at the signed-off period | 46.7 mW | 48.6 mW |
+| ECO size | at most 4% of the instances changed or moved, no flop added, clock topology kept | - | 125 of 58,519 (0.21%): 125 added; 0 registers added, clock topology unchanged (own-eco-7) |
+| ECO rounds | each proved equivalent to the frozen netlist and signed off at 120 MHz | - | round 1: SIGNOFF PASS, 30 checks, setup +0.607 ns, hold +0.080 ns at the fast corner (eco-r1-so-2); round 2, the final database: SIGNOFF PASS, 29 checks (eco120-so-6); equiv and frozen pass in both |
 | Size | about 33,000 cells (an estimate); the limits' ceiling of 66,000 | 44,860 logic cells at SECTIONS = 2 | the same logic |
-| Hand-off views | Liberty within the notes' tolerance of flat timing | PASS at every corner within 20 ps (views-10) | PASS at every corner within 20 ps (views-10) |
+| Hand-off views | Liberty within the notes' tolerance of flat timing | PASS at every corner within 20 ps (views-12) | PASS at every corner within 20 ps (views-12) |
 
 Each run is listed in [runs/runs.rst](runs/runs.rst) with its commit, and the records beside it give
 the reports' own lines: runs/electrical_closure.rst (slew, capacitance and fanout),
@@ -126,21 +129,24 @@ mends of release 1.3, the testbench with the trials that show them, constraints 
 flow from synthesis to GDS with the post-route rounds, the 120 MHz ECO with its rule check and a
 sign-off run for each round, the hand-off views of both revisions with their check, scan with its
 own shift simulation, the four-state reset simulation, the full-size frame test and the integration
-notes. The base passes every check of the sign-off command (signoff-8).
+notes. Both revisions and round 1 pass every check of the sign-off command (signoff-10,
+eco120-so-6, eco-r1-so-2), and the project's clock report passes every target (own-7, own-eco-7).
 
-Open: the register band, register skew and clk spread of the project's clock report on the release
-1.3 tree, the kit's extra DRC rules on the release 1.3 GDS, and the density rules (the GDS carries no
-fill). route-drv hands a far load of a driver that has no larger size to a sg13g2_buf_8 beside it in
-each of its passes, because the old net keeps the sign-off parasitics of its long wire until the
-next extraction, so each of the three bank-port nets that needed it now has four such buffers in a
-row where one would do (clean-3). The RTL is frozen at commit 15cc362. The cell count is above the
-requirement's estimate of 33,000, as the specification's sizing section explains; the
-specification's limits set a ceiling of 66,000, which both revisions meet.
+Open: the kit's extra DRC rules on the release 1.4 GDS (`signoff/pending`), and the density rules (the GDS carries no fill). Known weaknesses: the tree stage's
+long-leaf rule passes over a leaf whose net holds a dummy load, and route-retrim catches such a leaf
+only once it is measured more than 0.20 ns late; route-drv's SRAM margin (0.8 of the limit) rests on
+one net's growth of 21% in a reroute (clean-4), not on a bound for every net, and the 120 MHz rounds,
+which route again after their repairs, lay the SRAM nets afresh without measuring them again before
+sign-off does. The RTL
+is frozen at commit 15cc362. The cell count is above the requirement's estimate of 33,000, as the
+specification's sizing section explains; the specification's limits set a ceiling of 66,000, which
+both revisions meet.
 
 The flow's stages on the routed database each open their own session: route-repair, route-eco (clock
 trim and repair on the sign-off command's parasitics), route-trim (a second clock trim of the gated branches), route-retrim (the SRAM clock pins and late leaves, measured again after that trim), route-hold
 (setup by sizing, hold and design rules) and route-drv (each slew, capacitance or fanout miss mended
-at its driver on the sign-off command's parasitics), then finish. Each stage's database is kept under
+at its driver on the sign-off command's parasitics, and the drivers of SRAM inputs within 0.8 of their
+slew limit sized up), then finish. Each stage's database is kept under
 `build/msr/`, and a stage reruns only when the content of its inputs changes.
 
 ## 120 MHz ECO
