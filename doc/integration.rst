@@ -287,8 +287,8 @@ Open items
 
 - The kit's extra DRC rules have no verdict on the release 1.4 GDS of either revision: their runs
   take about four hours and were stopped in clean-4b (extra-14). On the base GDS of commit 4396186,
-  the same layout before route-drv sized nine drivers of SRAM inputs up, they passed, 862 rules, no
-  marker (extra-12). The sign-off command does not check inside the kit's SRAMs.
+  the same layout before route-drv sized nine drivers of SRAM inputs up, both revisions passed, 862
+  rules, no marker (extra-12, extra-13). The sign-off command does not check inside the kit's SRAMs.
 - The GDS carries no fill, and neither sign-off run checks density. The kit's density deck on the
   base GDS (run density-1, outside sign-off) misses every global minimum: Activ 28.5% against 35%,
   Metal1 25.1%, Metal2 15.2%, Metal3 18.4%, Metal4 16.5% and Metal5 9.4% against 35%, TopMetal1

@@ -59,9 +59,8 @@ every part after it. These parts gave:
 | extra, eco120_extra | the kit's extra DRC rules: stopped about 30 minutes after their start to free memory (extra-14); no verdict on the release 1.4 GDS |
 
 The extra DRC rules take about four hours on each GDS. On the GDS of commit 4396186 (run retrim-1,
-the same layout before route-drv sized nine drivers of SRAM inputs up) the base's passed: drc PASS,
-862 rules, no marker (extra-12); the 120 MHz one (extra-13) was still running when this release was
-landed. So `make signoff` has not yet run whole, in one command, in a clean clone: the flow, the
+the same layout before route-drv sized nine drivers of SRAM inputs up) both revisions passed: drc
+PASS, 862 rules, no marker (extra-12, extra-13). So `make signoff` has not yet run whole, in one command, in a clean clone: the flow, the
 sign-off runs and the own checks have, across clean-4 and clean-4b, and the extra DRC verdicts on
 the release's own GDS are the open item.
 
