@@ -290,12 +290,18 @@ Open items
   the same layout before route-drv sized nine drivers of SRAM inputs up, both revisions passed, 862
   rules, no marker (extra-12, extra-13). The sign-off command does not check inside the kit's SRAMs.
 - The GDS carries no fill, and neither sign-off run checks density. The kit's density deck on the
-  base GDS (run density-1, outside sign-off) misses every global minimum: Activ 28.5% against 35%,
-  Metal1 25.1%, Metal2 15.2%, Metal3 18.4%, Metal4 16.5% and Metal5 9.4% against 35%, TopMetal1
-  5.6% and TopMetal2 0% against 25%, with 82 markers of the 800 um window rule (25%) on Metal1 to Metal5.
+  release 1.4 base GDS (run density-2, outside sign-off) misses every global minimum: Activ 28.5%
+  against 35%, Metal1 25.1%, Metal2 15.3%, Metal3 18.3%, Metal4 16.3% and Metal5 9.2% against 35%,
+  TopMetal1 5.6% and TopMetal2 0% against 25%, with 83 markers of the 800 um window rule (25%) on
+  Metal1 to Metal5.
   GatPoly (18.8%) and every maximum pass. Fill over the block, by a fill stage of the block or by
   the SoC's fill with the block's area open to it, is still to be done; its added capacitance is
   not in the views' parasitics.
+- The stricter antenna probe (``make strict-antenna``, outside sign-off), which counts a diode for a
+  layer only once that layer joins it, marks the cumulative rule Ant.b (limit 200) at two gates of
+  the release 1.4 GDS: an input of the sg13g2_a21oi_1 ``_37582_`` at 200.2 and bank 5's ``A_DIN[8]``
+  inside the SRAM at 202.9, or 203.9 in the 120 MHz revision (runs antenna-3, antenna-4). Sign-off's
+  antenna check passes (0 nets), and neither net has a diode.
 - The project's clock report passes every target on both revisions (runs own-7 and own-eco-7), with
   22 ps of margin on the slow corner's register band (+0.228 ns against 0.25) and 25 ps on the
   nearest SRAM lead (0.175 ns against 0.15).

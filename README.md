@@ -70,9 +70,13 @@ stages and both 120 MHz rounds run unchanged on it, so none is kept outside the 
 Earlier releases are recorded in runs/runs.rst: release 1.3 (databases from commit 3c74b19, run
 clean-3, not signed off: the clock report's band, skew and spread), release 1.2 (f63fd9b, run
 clean-2), release 1.1 (bc62035) and release 1.0 (7ea37ab). The stricter antenna probe (`make
-strict-antenna`) and the density probe ran on the release 1.2 GDS only (runs antenna-1, antenna-2
-and density-1). The block's GDS carries no fill, and neither sign-off run checks density; on release
-1.2 the kit's density deck found every global minimum missed (density-1), and a fill stage of the
+strict-antenna`, not a sign-off check) finds no marker on the release 1.2 GDS (runs antenna-1,
+antenna-2) and 22 on the release 1.4 GDS of both revisions (antenna-3, antenna-4, on clean-4b's GDS):
+all are the cumulative rule Ant.b, limit 200, at two gates, an input of the sg13g2_a21oi_1 _37582_
+at 200.2 and bank 5's A_DIN[8] inside the SRAM at 202.9 (203.9 at 120 MHz), while sign-off's antenna
+check passes (0 nets). The block's GDS carries no fill, and neither sign-off run checks density; on
+release 1.4 the kit's density deck finds every global minimum missed (density-2, as density-1 on
+release 1.2), and a fill stage of the
 block, or the SoC's fill over it, is still to be done (doc/integration.rst).
 
 ![Routed msr, release 1.4, run picture-5](runs/final.png)
@@ -136,7 +140,9 @@ long-leaf rule passes over a leaf whose net holds a dummy load, and route-retrim
 only once it is measured more than 0.20 ns late; route-drv's SRAM margin (0.8 of the limit) rests on
 one net's growth of 21% in a reroute (clean-4), not on a bound for every net, and the 120 MHz rounds,
 which route again after their repairs, lay the SRAM nets afresh without measuring them again before
-sign-off does. The RTL
+sign-off does. The stricter antenna probe marks two gates up to 3.9 over the cumulative limit of 200
+on the release 1.4 GDS (antenna-3, antenna-4); sign-off's antenna check passes them (0 nets), and
+the flow has put no diode on either net. The RTL
 is frozen at commit 15cc362. The cell count is above the requirement's estimate of 33,000, as the
 specification's sizing section explains; the specification's limits set a ceiling of 66,000, which
 both revisions meet.
