@@ -33,8 +33,8 @@ floorplan.
        the routed database from extracted parasitics.
      - Clock report on every routed run; route_eco.rst and clock_closure.rst. In release 1.4 every
        target passes at both corners: spread of all clk sinks 0.544 ns, registers -0.203 to +0.228 ns
-       around the mean, the nine SRAM leads 0.175 to 0.315 ns at the slow corner (run own-7), and
-       sign-off's port skew is 0.131 ns (run signoff-10). Release 1.3 missed the band, skew and
+       around the mean, the nine SRAM leads 0.175 to 0.315 ns at the slow corner (run own-8), and
+       sign-off's port skew is 0.131 ns (run signoff-11). Release 1.3 missed the band, skew and
        spread at one late leaf (run own-5, clock_closure.rst attempt 8)
    * - 3
      - The recursion loop has about 13.8 ns of logic in two stages at 8.333 ns, not 15.5, so a 7.75 ns

@@ -4,9 +4,9 @@ Integration notes
 ``msr`` is placed in the pixel path between the demosaic and the scaler as one hard block of
 2,612.0 by 1,632.5 um. It takes the video stream on its west edge and sends it on from its east edge,
 with APB, clocks, resets and test pins on the south edge. These notes give what the SoC has to provide
-and what it gets. Figures come from run views-12 (``make handoff`` and ``make check-views`` on the
+and what it gets. Figures come from run views-13 (``make handoff`` and ``make check-views`` on the
 routed 115.2 MHz database of release 1.4, output in ``build/msr/views``) unless another run is named.
-Run signoff-10 is the whole sign-off run of the same database, with the verdict SIGNOFF PASS. The open
+Run signoff-11 is the whole sign-off run of the same database, with the verdict SIGNOFF PASS. The open
 items are listed at the end.
 
 Views
@@ -51,7 +51,7 @@ and ``ihp-sg13g2.min.magic.rules``). Sign-off does not use them, so the views do
 
 The timing views are written with the same cell Liberty as sign-off, which is the flow platform's
 revision 0.1.3 of the kit's library. The SRAM views are the kit's. Timed this way, the view sessions
-give exactly the slacks of run signoff-10 (setup +0.954, +3.022 and +3.493 ns, hold +0.247, +0.145
+give exactly the slacks of run signoff-11 (setup +0.954, +3.022 and +3.493 ns, hold +0.247, +0.145
 and +0.080 ns at the slow, typical and fast corners).
 
 The SDC files are written from the session, so the mean-arrival reference of every port budget is
@@ -130,7 +130,7 @@ the demosaic and the scaler against these figures.
 
 +---------+-------------------+----------------------+----------------------+-------------------+
 | Corner  | clk insertion     | clk insertion,       | Earliest and latest  | pclk insertion    |
-|         | (mean)            | signoff-10           | clock pin in the     | (mean)            |
+|         | (mean)            | signoff-11           | clock pin in the     | (mean)            |
 |         |                   |                      | view                 |                   |
 +=========+===================+======================+======================+===================+
 | slow    | 2.060 ns          | 2.060 ns             | 1.711 to 2.223 ns    | 0.620 ns          |
@@ -144,7 +144,7 @@ The earliest and latest clock pins are the view's ``min_clock_tree_path`` and ``
 arcs for a rising clk, without derates or driver (scalar values in the views). They span
 the SRAM clock pins, which are placed ahead of the registers, as well as the registers. The
 specification's cap of 2.7 ns holds for the latest clk sink: the project's clock report gives
-2.417 ns for the latest sink, a register, with the late derate at the slow corner (run own-7). The
+2.417 ns for the latest sink, a register, with the late derate at the slow corner (run own-8). The
 same report finds the registers within -0.203 to +0.228 ns of their mean and spread over 0.431 ns,
 and all clk sinks, the SRAM clock pins among them, over 0.544 ns, against the specification's 0.6 ns
 skew.
@@ -162,8 +162,8 @@ registers, so the reference moves with the insertion above at each corner. An in
 means that the data reaches the pin at most 3.3 ns after the clock edge reaches that mean arrival.
 The written SDC names the register whose arrival is nearest the mean at the typical corner as the
 reference pin (``u_bank_ports.bank_address[25]_reg/CLK`` for clk and
-``u_status_cdc.snapshot[48]_reg/CLK`` for pclk in views-12; the 120 MHz views name
-``u_restore.stretch[47]_reg/CLK`` for clk, run views-12).
+``u_status_cdc.snapshot[48]_reg/CLK`` for pclk in views-13; the 120 MHz views name
+``u_restore.stretch[47]_reg/CLK`` for clk, run views-13).
 
 +-----------------------------------------+-------+-------------------+-------------------+
 | Ports                                   | Clock | Input delay,      | Output delay,     |
@@ -206,7 +206,7 @@ holds.
 
 The specification's limit of 3% per rail covers the whole chip, and the drops of the levels add. The
 block takes 0.11% (1.27 mV of 1.20 V on VDD and 1.36 mV on VSS, at the typical corner and 46.7 mW,
-run signoff-10) from the crossings to its cells. The SoC's drop from the pads to the crossings must
+run signoff-11) from the crossings to its cells. The SoC's drop from the pads to the crossings must
 therefore stay within the remaining 2.89% (34.6 mV).
 
 Resets
@@ -262,9 +262,9 @@ parasitics (``make eco120-views`` runs both)::
       VIEW_SIGNOFF=signoff/msr_eco120.toml VIEW_SIGNOFF_ARGS="-D database=build/msr_eco120/6_final"
 
 Its pins, supply straps, scan chains, resets and port budgets are those above: the ECO keeps the
-ports, pins, outline, logic and clock topology (sign-off's frozen check, run eco120-so-6); 125 of the
-base's 58,519 instances are added (run own-eco-7). Its clock figures and slacks
-differ a little (run views-12, on the signoff configuration of the ECO):
+ports, pins, outline, logic and clock topology (sign-off's frozen check, run eco120-so-7); 125 of the
+base's 58,519 instances are added (run own-eco-8). Its clock figures and slacks
+differ a little (run views-13, on the signoff configuration of the ECO):
 
 +---------+-------------------+------------------+------------------+-------------------+
 | Corner  | clk insertion     | Setup at         | Hold             | pclk insertion    |
@@ -278,15 +278,16 @@ differ a little (run views-12, on the signoff configuration of the ECO):
 +---------+-------------------+------------------+------------------+-------------------+
 
 Each Liberty view of the ECO matches flat timing within the 20 ps tolerance (``make eco120-views``,
-run views-12): worst -18.9 ps input setup and +19.9 ps input hold at the slow corner, and under 11 ps
+run views-13): worst -18.9 ps input setup and +19.9 ps input hold at the slow corner, and under 11 ps
 at the typical and fast corners. Static drop is 0.12% (1.32 mV on VDD, 1.42 mV on VSS) and power
-48.6 mW on the workload at 8.333 ns (run eco120-so-6).
+48.6 mW on the workload at 8.333 ns (run eco120-so-7).
 
 Open items
 ----------
 
-- The kit's extra DRC rules have no verdict on the release 1.4 GDS of either revision: their runs
-  take about four hours and were stopped in clean-4b (extra-14). On the base GDS of commit 4396186,
+- The kit's extra DRC rules have no verdict yet on the release 1.4 GDS of either revision: their
+  runs take about four hours and were still running in run clean-5 (extra-15, extra-16) when this
+  was written. On the base GDS of commit 4396186,
   the same layout before route-drv sized nine drivers of SRAM inputs up, both revisions passed, 862
   rules, no marker (extra-12, extra-13). The sign-off command does not check inside the kit's SRAMs.
 - The GDS carries no fill, and neither sign-off run checks density. The kit's density deck on the
@@ -302,7 +303,7 @@ Open items
   the release 1.4 GDS: an input of the sg13g2_a21oi_1 ``_37582_`` at 200.2 and bank 5's ``A_DIN[8]``
   inside the SRAM at 202.9, or 203.9 in the 120 MHz revision (runs antenna-3, antenna-4). Sign-off's
   antenna check passes (0 nets), and neither net has a diode.
-- The project's clock report passes every target on both revisions (runs own-7 and own-eco-7), with
+- The project's clock report passes every target on both revisions (runs own-8 and own-eco-8), with
   22 ps of margin on the slow corner's register band (+0.228 ns against 0.25) and 25 ps on the
   nearest SRAM lead (0.175 ns against 0.15).
 - The Liberty views hold no shift-mode arcs.

@@ -190,10 +190,10 @@ failure lines and the run times.
 Results
 -------
 
-- All twelve runs pass on the RTL, in the sign-off run signoff-10 of run clean-4b (bench 16 of 16
+- All twelve runs pass on the RTL, in the sign-off run signoff-11 of run clean-5 (bench 16 of 16
   items), and the workload gives pixels_per_clock = 1.0. On the RTL of a00b630 the runs overrun,
   stream_errors and pixel_reset fail in their added parts (run bench-t1).
-- Coverage passes the 90% bars (signoff-10):
+- Coverage passes the 90% bars (signoff-11):
 
   +----------+-------------------+---------+
   | Measure  | Covered           | Share   |
@@ -203,11 +203,11 @@ Results
   | Branches | 346 of 360        | 96.1%   |
   +----------+-------------------+---------+
 
-- Mutants (signoff-10): 28 of 30 caught against a bar of 85%, and 20 of 20 of the control logic
+- Mutants (signoff-11): 28 of 30 caught against a bar of 85%, and 20 of 20 of the control logic
   against 70%. The two survivors are listed below.
 - The bench passes on the synthesized and the routed netlists from three random starts and from all
-  ones (gatesim, 24 of 24 items, signoff-10). The routed netlist is proved equal to the synthesized
-  one, and the synthesized netlist matches the RTL (equiv and rtl, signoff-10).
+  ones (gatesim, 24 of 24 items, signoff-11). The routed netlist is proved equal to the synthesized
+  one, and the synthesized netlist matches the RTL (equiv and rtl, signoff-11).
 - The model's own tests (28) pass, among them the schedule check for SECTIONS 2, 3 and 4 and a
   test that expects Lw = 17 to be reported as a collision.
 - The full-size test passes at SECTIONS = 2: all 4,085,760 pixels of the enhanced frame match the
@@ -216,7 +216,7 @@ Results
 Known weaknesses
 ----------------
 
-Two mutants survive the bench (runs mut-4, signoff-8 and signoff-10, the same two). Both change only the SRAM
+Two mutants survive the bench (runs mut-4, signoff-8, signoff-10 and signoff-11, the same two). Both change only the SRAM
 inputs and the bank read registers. The specification's
 rules for them (the upsampler's priority on its own bank, and a stream error keeping the pixel path
 off the banks) are stated at the bank pins, which the bench can't see, because it drives and reads

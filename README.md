@@ -10,12 +10,12 @@ routed database.
 
 ## Release 1.4
 
-**Release 1.4 is not yet signed off by one whole run of `make signoff`.** Both revisions give
-SIGNOFF PASS from the sign-off command (base signoff-10, 120 MHz eco120-so-6, and round 1's database
-eco-r1-so-2 with equiv and frozen), the project's clock report passes at both corners on both
-revisions (own-7, own-eco-7), and the tests and views pass (tests-5, views-12). The kit's extra DRC
-rules, which `make signoff` also runs, have no verdict on this release's GDS; that item stands in
-`signoff/pending`.
+**Release 1.4 passes every part of one `make signoff` run in a clean clone (run clean-5) but the
+kit's extra DRC rules, which were still running in that run when this was written.** Both revisions
+give SIGNOFF PASS from the sign-off command (base signoff-11, 120 MHz eco120-so-7, and round 1's
+database eco-r1-so-3 with equiv and frozen), the project's clock report passes at both corners on
+both revisions (own-8, own-eco-8), and the tests and views pass (tests-6, views-13). The extra DRC
+rules' verdict on this release's GDS stands open in `signoff/pending`.
 
 Release 1.4 mends the clock tree of release 1.3, whose layout missed the project's clock report at
 seven bank-port registers. A register leaf of the north-east bank-port channel hung 766 um above its
@@ -42,27 +42,24 @@ The bench's overrun, stream_errors and pixel_reset runs end with the trials that
 They fail on the RTL before the mends and pass on it after (runs bench-t1 and bench-t2,
 runs/bench_trials.rst).
 
-Run clean-4 is `make -k -j 4 signoff SIGNOFF_CORES=4 SIGNOFF_ARGS=--record` in a clean clone with
-an empty build at commit 4396186. It reached the base GDS in 2 h 40 min with every database equal,
-byte for byte, to that of the rerun retrim-1, and its base sign-off failed on one SRAM pin's slew
-(signoff-9), so it was stopped by hand. Run clean-4b is the same command in the same clone at commit
-e05c482, which changed route-drv alone: it ran route-drv again from the unchanged earlier stages and
-every part after it. These parts gave:
+Run clean-5 is `make -k -j 4 signoff SIGNOFF_CORES=4 EXTRA_DRC_CORES=6 SIGNOFF_ARGS=--record` in a
+clean clone with an empty build at commit 0feba72. It laid out both revisions from synthesis (the
+base GDS after 2 h 57 min at 8 threads, the 120 MHz GDS 27 minutes later), every database equal byte
+for byte to that of the earlier run clean-4b (runs/runs.rst), and its parts gave:
 
 | Part | Result |
 |---|---|
-| base | `signoff run signoff/msr.toml`: SIGNOFF PASS, 28 checks (signoff-10); own checks: floorplan check, clock report at both corners and slack at 8.333 ns pass (own-7) |
-| eco120 | `signoff run signoff/msr_eco120.toml` on the 120 MHz database (round 2 finished): SIGNOFF PASS, 29 checks (eco120-so-6); ECO rules and clock report pass (own-eco-7). The part's first run was killed by the kernel's out-of-memory killer (exit 137) and was run again alone by `make signoff-eco120` in the same clone |
-| eco120_round1 | the same configuration on round 1's finished database: SIGNOFF PASS, 30 checks, equiv and frozen among them (eco-r1-so-2) |
-| tests | four-state on the RTL and the netlist, scan shift through 8 chains, full-size frames: pass (tests-5) |
-| views | views of both revisions within 20 ps of flat timing, worst -18.9 and +19.9 ps, 24 of 24 items (views-12) |
-| extra, eco120_extra | the kit's extra DRC rules: stopped about 30 minutes after their start to free memory (extra-14); no verdict on the release 1.4 GDS |
+| base | `signoff run signoff/msr.toml`: SIGNOFF PASS, 28 checks (signoff-11); own checks: floorplan check, clock report at both corners and slack at 8.333 ns pass (own-8) |
+| eco120 | `signoff run signoff/msr_eco120.toml` on the 120 MHz database (round 2 finished): SIGNOFF PASS, 29 checks (eco120-so-7); ECO rules and clock report pass (own-eco-8) |
+| eco120_round1 | the same configuration on round 1's finished database: SIGNOFF PASS, 30 checks, equiv and frozen among them (eco-r1-so-3) |
+| tests | four-state on the RTL and the netlist, scan shift through 8 chains, full-size frames: pass (tests-6) |
+| views | views of both revisions within 20 ps of flat timing, worst -18.9 and +19.9 ps, 24 of 24 items (views-13) |
+| extra, eco120_extra | the kit's extra DRC rules (`--only drc` on signoff/msr_extra.toml and signoff/msr_eco120_extra.toml): still running when this was written (extra-15, extra-16) |
 
-The extra DRC rules take about four hours on each GDS. On the GDS of commit 4396186 (run retrim-1,
-the same layout before route-drv sized nine drivers of SRAM inputs up) both revisions passed: drc
-PASS, 862 rules, no marker (extra-12, extra-13). So `make signoff` has not yet run whole, in one command, in a clean clone: the flow, the
-sign-off runs and the own checks have, across clean-4 and clean-4b, and the extra DRC verdicts on
-the release's own GDS are the open item.
+The extra DRC rules take about four hours on each GDS, most of it in two parts of the deck that run
+flat on one thread each. On the GDS of commit 4396186 (run retrim-1, the same layout before
+route-drv sized nine drivers of SRAM inputs up) both revisions passed: drc PASS, 862 rules, no marker
+(extra-12, extra-13).
 
 No ECO script or metal patch of an earlier release lost its use in this layout: the post-route
 stages and both 120 MHz rounds run unchanged on it, so none is kept outside the build.
@@ -71,7 +68,8 @@ Earlier releases are recorded in runs/runs.rst: release 1.3 (databases from comm
 clean-3, not signed off: the clock report's band, skew and spread), release 1.2 (f63fd9b, run
 clean-2), release 1.1 (bc62035) and release 1.0 (7ea37ab). The stricter antenna probe (`make
 strict-antenna`, not a sign-off check) finds no marker on the release 1.2 GDS (runs antenna-1,
-antenna-2) and 22 on the release 1.4 GDS of both revisions (antenna-3, antenna-4, on clean-4b's GDS):
+antenna-2) and 22 on the release 1.4 GDS of both revisions (antenna-3, antenna-4, on clean-4b's GDS,
+whose layout clean-5's equals):
 all are the cumulative rule Ant.b, limit 200, at two gates, an input of the sg13g2_a21oi_1 _37582_
 at 200.2 and bank 5's A_DIN[8] inside the SRAM at 202.9 (203.9 at 120 MHz), while sign-off's antenna
 check passes (0 nets). The block's GDS carries no fill, and neither sign-off run checks density; on
@@ -91,8 +89,8 @@ decimator (cyan), restore (brown) and statistics (navy). Clock tree cells are bl
 
 ## Targets and results
 
-Figures of the base come from the sign-off run signoff-10 and the own checks own-7, and of the 120
-MHz revision from eco120-so-6 and own-eco-7, all in run clean-4b, unless another run is named. Slack
+Figures of the base come from the sign-off run signoff-11 and the own checks own-8, and of the 120
+MHz revision from eco120-so-7 and own-eco-8, all in run clean-5, unless another run is named. Slack
 is the worst over both modes.
 
 | Target | Specification | Base, 8.680 ns | 120 MHz revision, 8.333 ns |
@@ -100,23 +98,23 @@ is the worst over both modes.
 | Pixel clock, slow corner with OCV | 8.680 ns and, after ECO, 8.333 ns | setup +0.954 ns (func) and +6.180 ns (shift), TNS 0 | setup +0.607 ns (func), TNS 0; goal period_ns 8.333 met |
 | Hold at slow, typical, fast | no negative slack | +0.247, +0.145, +0.080 ns | +0.268, +0.172, +0.093 ns |
 | APB clock | 20 ns, asynchronous | passes | passes |
-| Scan shift | 40 ns, 8 chains | shift mode passes; own shift simulation passes (chains of 887 and 888 flops, 330 on pclk; run tests-5) | passes |
+| Scan shift | 40 ns, 8 chains | shift mode passes; own shift simulation passes (chains of 887 and 888 flops, 330 on pclk; run tests-6) | passes |
 | Latency | at most 28 clocks, fixed | 24 clocks for every beat (bench) | the same netlist logic (equiv, frozen logic) |
 | Throughput | one pixel per clock | pixels_per_clock = 1.0 | 1.0 |
-| Outline | 1.6:1 at 52% utilization | 2,612.3 x 1,632.7 um (4,265,130 um2, 1.600:1), 51.5% placed (own-7) | the same die |
-| Pins and layers | video west and east, APB and test south, clk south-west; signals Metal1 to Metal5 | floorplan check passes (own-7); routing check passes | pins, pin order and outline frozen |
-| Clock insertion | at most 2.7 ns, every clk sink, slow corner with the late derate | latest clk sink 2.417 ns, a register (own-7); mean register arrival 2.189 ns | latest clk sink 2.417 ns (own-eco-7) |
-| Clock skew | at most 0.6 ns | register arrivals over 0.431 ns, all clk sinks (SRAM clock pins among them) over 0.544 ns (own-7); the sign-off command's clock checks pass, port skew 0.131 ns (clk) and 0.134 ns (pclk) | register arrivals over 0.432 ns, all clk sinks over 0.544 ns (own-eco-7); sign-off clock checks pass, port skew 0.131 ns |
-| Register band | registers within 0.25 ns of the mean (the specification's port budgets) | -0.203 to +0.228 ns at the slow corner, -0.106 to +0.197 ns at the fast (own-7) | -0.203 to +0.229 ns at the slow corner, -0.106 to +0.197 ns at the fast (own-eco-7) |
-| SRAM clock offset | 0.15 to 0.35 ns (slow) and 0.06 to 0.35 ns (fast) ahead of the mean | nine of nine inside at both corners, 0.175 to 0.315 ns at the slow (own-7) | nine of nine inside at both corners, 0.175 to 0.315 ns at the slow (own-eco-7) |
+| Outline | 1.6:1 at 52% utilization | 2,612.3 x 1,632.7 um (4,265,130 um2, 1.600:1), 51.5% placed (own-8) | the same die |
+| Pins and layers | video west and east, APB and test south, clk south-west; signals Metal1 to Metal5 | floorplan check passes (own-8); routing check passes | pins, pin order and outline frozen |
+| Clock insertion | at most 2.7 ns, every clk sink, slow corner with the late derate | latest clk sink 2.417 ns, a register (own-8); mean register arrival 2.189 ns | latest clk sink 2.417 ns (own-eco-8) |
+| Clock skew | at most 0.6 ns | register arrivals over 0.431 ns, all clk sinks (SRAM clock pins among them) over 0.544 ns (own-8); the sign-off command's clock checks pass, port skew 0.131 ns (clk) and 0.134 ns (pclk) | register arrivals over 0.432 ns, all clk sinks over 0.544 ns (own-eco-8); sign-off clock checks pass, port skew 0.131 ns |
+| Register band | registers within 0.25 ns of the mean (the specification's port budgets) | -0.203 to +0.228 ns at the slow corner, -0.106 to +0.197 ns at the fast (own-8) | -0.203 to +0.229 ns at the slow corner, -0.106 to +0.197 ns at the fast (own-eco-8) |
+| SRAM clock offset | 0.15 to 0.35 ns (slow) and 0.06 to 0.35 ns (fast) ahead of the mean | nine of nine inside at both corners, 0.175 to 0.315 ns at the slow (own-8) | nine of nine inside at both corners, 0.175 to 0.315 ns at the slow (own-eco-8) |
 | Electrical | Liberty's slew, capacitance and fanout | 0 misses in both modes at every corner (19 of 19 items); worst slew bank 3's A_WEN, 0.502 ns against 0.5952 | 0 misses (19 of 19); bank 3's A_WEN 0.483 ns |
 | DRC and LVS | no marker, every pin on its net | DRC 0 markers with the main rules (the extra rules without a verdict, `signoff/pending`); LVS passes | DRC 0 markers with the main rules (extra rules without a verdict); LVS passes |
 | Static IR drop | at most 3% per rail | 0.11% (1.27 mV on VDD, 1.36 mV on VSS) | 0.12% (1.32 mV on VDD, 1.42 mV on VSS) |
 | Power | workload at the signed-off period | 46.7 mW | 48.6 mW |
-| ECO size | at most 4% of the instances changed or moved, no flop added, clock topology kept | - | 125 of 58,519 (0.21%): 125 added; 0 registers added, clock topology unchanged (own-eco-7) |
-| ECO rounds | each proved equivalent to the frozen netlist and signed off at 120 MHz | - | round 1: SIGNOFF PASS, 30 checks, setup +0.607 ns, hold +0.080 ns at the fast corner (eco-r1-so-2); round 2, the final database: SIGNOFF PASS, 29 checks (eco120-so-6); equiv and frozen pass in both |
+| ECO size | at most 4% of the instances changed or moved, no flop added, clock topology kept | - | 125 of 58,519 (0.21%): 125 added; 0 registers added, clock topology unchanged (own-eco-8) |
+| ECO rounds | each proved equivalent to the frozen netlist and signed off at 120 MHz | - | round 1: SIGNOFF PASS, 30 checks, setup +0.607 ns, hold +0.080 ns at the fast corner (eco-r1-so-3); round 2, the final database: SIGNOFF PASS, 29 checks (eco120-so-7); equiv and frozen pass in both |
 | Size | about 33,000 cells (an estimate); the limits' ceiling of 66,000 | 44,860 logic cells at SECTIONS = 2 | the same logic |
-| Hand-off views | Liberty within the notes' tolerance of flat timing | PASS at every corner within 20 ps (views-12) | PASS at every corner within 20 ps (views-12) |
+| Hand-off views | Liberty within the notes' tolerance of flat timing | PASS at every corner within 20 ps (views-13) | PASS at every corner within 20 ps (views-13) |
 
 Each run is listed in [runs/runs.rst](runs/runs.rst) with its commit, and the records beside it give
 the reports' own lines: runs/electrical_closure.rst (slew, capacitance and fanout),
@@ -132,8 +130,8 @@ mends of release 1.3, the testbench with the trials that show them, constraints 
 flow from synthesis to GDS with the post-route rounds, the 120 MHz ECO with its rule check and a
 sign-off run for each round, the hand-off views of both revisions with their check, scan with its
 own shift simulation, the four-state reset simulation, the full-size frame test and the integration
-notes. Both revisions and round 1 pass every check of the sign-off command (signoff-10,
-eco120-so-6, eco-r1-so-2), and the project's clock report passes every target (own-7, own-eco-7).
+notes. Both revisions and round 1 pass every check of the sign-off command (signoff-11,
+eco120-so-7, eco-r1-so-3), and the project's clock report passes every target (own-8, own-eco-8).
 
 Open: the kit's extra DRC rules on the release 1.4 GDS (`signoff/pending`), and the density rules (the GDS carries no fill). Known weaknesses: the tree stage's
 long-leaf rule passes over a leaf whose net holds a dummy load, and route-retrim catches such a leaf
