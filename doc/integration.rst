@@ -285,9 +285,9 @@ at the typical and fast corners. Static drop is 0.12% (1.32 mV on VDD, 1.42 mV o
 Open items
 ----------
 
-- The kit's extra DRC rules have no verdict yet on the release 1.4 GDS of either revision: their
-  runs take about four hours and were still running in run clean-5 (extra-15, extra-16) when this
-  was written. On the base GDS of commit 4396186,
+- The kit's extra DRC rules pass on the release 1.4 base GDS, 862 rules, no marker (run extra-15),
+  and have no verdict yet on the 120 MHz GDS: that run takes about four hours and was still running
+  in run clean-5 (extra-16) when this was written. On the base GDS of commit 4396186,
   the same layout before route-drv sized nine drivers of SRAM inputs up, both revisions passed, 862
   rules, no marker (extra-12, extra-13). The sign-off command does not check inside the kit's SRAMs.
 - The GDS carries no fill, and neither sign-off run checks density. The kit's density deck on the
