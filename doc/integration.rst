@@ -285,11 +285,9 @@ at the typical and fast corners. Static drop is 0.12% (1.32 mV on VDD, 1.42 mV o
 Open items
 ----------
 
-- The kit's extra DRC rules pass on the release 1.4 base GDS, 862 rules, no marker (run extra-15),
-  and have no verdict yet on the 120 MHz GDS: that run takes about four hours and was still running
-  in run clean-5 (extra-16) when this was written. On the base GDS of commit 4396186,
-  the same layout before route-drv sized nine drivers of SRAM inputs up, both revisions passed, 862
-  rules, no marker (extra-12, extra-13). The sign-off command does not check inside the kit's SRAMs.
+- The kit's extra DRC rules pass on the release 1.4 GDS of both revisions, 862 rules, no marker
+  (runs extra-15, extra-16), but neither they nor the sign-off command check inside the kit's SRAMs,
+  which both read as black boxes.
 - The GDS carries no fill, and neither sign-off run checks density. The kit's density deck on the
   release 1.4 base GDS (run density-2, outside sign-off) misses every global minimum: Activ 28.5%
   against 35%, Metal1 25.1%, Metal2 15.3%, Metal3 18.3%, Metal4 16.3% and Metal5 9.2% against 35%,

@@ -10,13 +10,12 @@ routed database.
 
 ## Release 1.4
 
-**Release 1.4 passes every part of one `make signoff` run in a clean clone (run clean-5) but the
-kit's extra DRC rules on the 120 MHz GDS, which were still running in that run when this was
-written; on the base GDS they pass (extra-15).** Both revisions
-give SIGNOFF PASS from the sign-off command (base signoff-11, 120 MHz eco120-so-7, and round 1's
-database eco-r1-so-3 with equiv and frozen), the project's clock report passes at both corners on
-both revisions (own-8, own-eco-8), and the tests and views pass (tests-6, views-13). The extra DRC
-rules' verdict on this release's GDS stands open in `signoff/pending`.
+**Release 1.4 is signed off by one whole run of `make signoff` in a clean clone with an empty build
+(run clean-5, commit 0feba72), with every part passing.** Both revisions give SIGNOFF PASS from the
+sign-off command (base signoff-11, 120 MHz eco120-so-7, and round 1's database eco-r1-so-3 with
+equiv and frozen), the kit's extra DRC rules pass on both GDS (extra-15, extra-16), the project's
+clock report passes at both corners on both revisions (own-8, own-eco-8), and the tests and views
+pass (tests-6, views-13). `signoff/pending` holds no row.
 
 Release 1.4 mends the clock tree of release 1.3, whose layout missed the project's clock report at
 seven bank-port registers. A register leaf of the north-east bank-port channel hung 766 um above its
@@ -55,12 +54,10 @@ for byte to that of the earlier run clean-4b (runs/runs.rst), and its parts gave
 | eco120_round1 | the same configuration on round 1's finished database: SIGNOFF PASS, 30 checks, equiv and frozen among them (eco-r1-so-3) |
 | tests | four-state on the RTL and the netlist, scan shift through 8 chains, full-size frames: pass (tests-6) |
 | views | views of both revisions within 20 ps of flat timing, worst -18.9 and +19.9 ps, 24 of 24 items (views-13) |
-| extra, eco120_extra | the kit's extra DRC rules (`--only drc` on signoff/msr_extra.toml and signoff/msr_eco120_extra.toml): drc PASS on the base GDS, 862 rules, no marker, 12,872 s (extra-15); on the 120 MHz GDS still running when this was written (extra-16) |
+| extra, eco120_extra | the kit's extra DRC rules (`--only drc` on signoff/msr_extra.toml and signoff/msr_eco120_extra.toml): drc PASS on both GDS, 862 rules, no marker (extra-15, extra-16) |
 
-The extra DRC rules take about four hours on each GDS, most of it in two parts of the deck that run
-flat on one thread each. On the GDS of commit 4396186 (run retrim-1, the same layout before
-route-drv sized nine drivers of SRAM inputs up) both revisions passed: drc PASS, 862 rules, no marker
-(extra-12, extra-13).
+The extra DRC rules took 12,872 s on the base GDS and 12,810 s on the 120 MHz GDS, most of it in one part
+of the kit's deck that runs flat on one thread, and `make signoff` ended 6 h 58 min, with exit status 0 after its start.
 
 No ECO script or metal patch of an earlier release lost its use in this layout: the post-route
 stages and both 120 MHz rounds run unchanged on it, so none is kept outside the build.
@@ -109,7 +106,7 @@ is the worst over both modes.
 | Register band | registers within 0.25 ns of the mean (the specification's port budgets) | -0.203 to +0.228 ns at the slow corner, -0.106 to +0.197 ns at the fast (own-8) | -0.203 to +0.229 ns at the slow corner, -0.106 to +0.197 ns at the fast (own-eco-8) |
 | SRAM clock offset | 0.15 to 0.35 ns (slow) and 0.06 to 0.35 ns (fast) ahead of the mean | nine of nine inside at both corners, 0.175 to 0.315 ns at the slow (own-8) | nine of nine inside at both corners, 0.175 to 0.315 ns at the slow (own-eco-8) |
 | Electrical | Liberty's slew, capacitance and fanout | 0 misses in both modes at every corner (19 of 19 items); worst slew bank 3's A_WEN, 0.502 ns against 0.5952 | 0 misses (19 of 19); bank 3's A_WEN 0.483 ns |
-| DRC and LVS | no marker, every pin on its net | DRC 0 markers with the main rules and with the kit's extra rules (extra-15); LVS passes | DRC 0 markers with the main rules (extra rules without a verdict); LVS passes |
+| DRC and LVS | no marker, every pin on its net | DRC 0 markers with the main rules and with the kit's extra rules (extra-15); LVS passes | DRC 0 markers with the main rules and with the extra rules (extra-16); LVS passes |
 | Static IR drop | at most 3% per rail | 0.11% (1.27 mV on VDD, 1.36 mV on VSS) | 0.12% (1.32 mV on VDD, 1.42 mV on VSS) |
 | Power | workload at the signed-off period | 46.7 mW | 48.6 mW |
 | ECO size | at most 4% of the instances changed or moved, no flop added, clock topology kept | - | 125 of 58,519 (0.21%): 125 added; 0 registers added, clock topology unchanged (own-eco-8) |
@@ -132,9 +129,10 @@ flow from synthesis to GDS with the post-route rounds, the 120 MHz ECO with its 
 sign-off run for each round, the hand-off views of both revisions with their check, scan with its
 own shift simulation, the four-state reset simulation, the full-size frame test and the integration
 notes. Both revisions and round 1 pass every check of the sign-off command (signoff-11,
-eco120-so-7, eco-r1-so-3), and the project's clock report passes every target (own-8, own-eco-8).
+eco120-so-7, eco-r1-so-3), both GDS pass the kit's extra DRC rules (extra-15, extra-16), and the
+project's clock report passes every target (own-8, own-eco-8), all in one `make signoff` (clean-5).
 
-Open: the kit's extra DRC rules on the release 1.4 120 MHz GDS (`signoff/pending`), and the density rules (the GDS carries no fill). Known weaknesses: the tree stage's
+Open: the density rules (the GDS carries no fill). Known weaknesses: the tree stage's
 long-leaf rule passes over a leaf whose net holds a dummy load, and route-retrim catches such a leaf
 only once it is measured more than 0.20 ns late; route-drv's SRAM margin (0.8 of the limit) rests on
 one net's growth of 21% in a reroute (clean-4), not on a bound for every net, and the 120 MHz rounds,
