@@ -56,8 +56,9 @@ for byte to that of the earlier run clean-4b (runs/runs.rst), and its parts gave
 | views | views of both revisions within 20 ps of flat timing, worst -18.9 and +19.9 ps, 24 of 24 items (views-13) |
 | extra, eco120_extra | the kit's extra DRC rules (`--only drc` on signoff/msr_extra.toml and signoff/msr_eco120_extra.toml): drc PASS on both GDS, 862 rules, no marker (extra-15, extra-16) |
 
-The extra DRC rules took 12,872 s on the base GDS and 12,810 s on the 120 MHz GDS, most of it in one part
-of the kit's deck that runs flat on one thread, and `make signoff` ended 6 h 58 min, with exit status 0 after its start.
+The extra DRC rules took 12,872 s on the base GDS and 12,810 s on the 120 MHz GDS, most of it in one
+part of the kit's deck that runs flat on one thread, and `make signoff` ended with exit status 0,
+6 h 58 min after its start.
 
 No ECO script or metal patch of an earlier release lost its use in this layout: the post-route
 stages and both 120 MHz rounds run unchanged on it, so none is kept outside the build.
